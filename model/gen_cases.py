@@ -1,0 +1,386 @@
+#!/usr/bin/env python3
+# czt_recon test case generator
+
+import argparse
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import czt_model as model
+from czt_model import ANODE, CATHODE, STEERING, RESERVED, LANES, encode_hit
+
+CONFIG_END = 0xFFFF
+DEFAULT_OUT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(f"{seed}:{name}")
+        self.settings = model.Settings()
+        self.settings.irq_mask = (1 << LANES) - 1
+        self.hits = [[] for _ in range(LANES)]
+        self.full_pair_gain = False
+
+
+# Hit and event helpers
+
+def close_event(words):
+    return words[:-1] + [model.with_end(words[-1])]
+
+
+def anode(strip, energy, time=100):
+    return encode_hit(ANODE, strip, energy, time % 4096)
+
+
+def cathode(strip, energy, time=100):
+    return encode_hit(CATHODE, strip, energy, time % 4096)
+
+
+def steering(strip, energy, time=100):
+    return encode_hit(STEERING, strip, energy, time % 4096)
+
+
+def reserved(strip, energy, time=100):
+    return encode_hit(RESERVED, strip, energy, time % 4096)
+
+
+def gain_offset_word(gain, offset):
+    return (offset & 0xFFFF) << 16 | gain
+
+
+IDENTITY = gain_offset_word(model.UNITY_GAIN, 0)
+
+
+# Settings helpers
+
+def fill_gain_offset(case, choose):
+    for lane_settings in case.settings.lanes:
+        lane_settings.gain_offset = [choose() for _ in range(model.GAIN_OFFSET_WORDS)]
+
+
+def fill_pair_gain(case, low, high):
+    rng = case.rng
+    for lane_settings in case.settings.lanes:
+        lane_settings.pair_gain = [rng.randint(low, high) << 16 | rng.randint(low, high)
+                                   for _ in range(model.PAIR_GAIN_WORDS)]
+
+
+def fill_random_depth(case):
+    for lane_settings in case.settings.lanes:
+        lane_settings.depth_table = [case.rng.randint(0x2000, 0x7FFF)
+                                     for _ in range(model.DEPTH_ENTRIES)]
+
+
+def directed(case, events):
+    fill_gain_offset(case, lambda: IDENTITY)
+    fill_random_depth(case)
+    fill_pair_gain(case, 0x3000, 0x5000)
+
+    # Rotate the event list by lane so the lanes differ in timing
+    for lane in range(LANES):
+        for event in events[lane:] + events[:lane]:
+            case.hits[lane] += close_event(event)
+
+
+# Paired events
+
+def jitter(rng, time, spread):
+    return (time + rng.randint(-spread, spread)) % 4096
+
+
+def paired_event(rng, base_time, steering_count):
+    words = []
+    anode_strips = rng.sample(range(32), 6)
+    cathode_strips = rng.sample(range(32), 6)
+    for anode_strip, cathode_strip in zip(anode_strips, cathode_strips):
+        energy = rng.randint(80, 2400)
+        words.append(anode(anode_strip, energy, jitter(rng, base_time, 3)))
+        words.append(cathode(cathode_strip, energy * rng.randint(85, 97) // 100,
+                             jitter(rng, base_time, 3)))
+    for _ in range(steering_count):
+        words.append(steering(rng.randrange(8), rng.randint(10, 150), base_time))
+    rng.shuffle(words)
+    return close_event(words)
+
+
+def paired_stream(case, events, steering_count):
+    rng = case.rng
+    fill_gain_offset(case, lambda: gain_offset_word(rng.randint(0x3C00, 0x4400),
+                                                    rng.randint(-16, 16)))
+    for lane, lane_settings in enumerate(case.settings.lanes):
+        lane_settings.depth_table = [0x4000 + (63 - depth) * 64 + lane * 16
+                                     for depth in range(model.DEPTH_ENTRIES)]
+    fill_pair_gain(case, 0x3800, 0x4800)
+
+    for lane in range(LANES):
+        time = rng.randrange(4096)
+        for _ in range(events):
+            case.hits[lane] += paired_event(rng, time, steering_count)
+            time = (time + rng.randint(16, 56)) % 4096
+
+
+def build_workload(case):
+    case.full_pair_gain = True
+    paired_stream(case, events=60, steering_count=4)
+
+
+def build_heavy(case):
+    paired_stream(case, events=60, steering_count=0)
+
+
+# Random events
+
+def random_gain_offset(rng, index):
+    side, strip = index >> 5, index & 31
+    kind = rng.random()
+    if side in (ANODE, CATHODE) and strip % 2 == 0 or kind < 0.5:
+        return IDENTITY
+    if kind < 0.85:
+        return gain_offset_word(rng.randint(0x2000, 0x6000), rng.randint(-200, 200))
+    return gain_offset_word(rng.randint(0x6000, 0x8000), rng.randint(0, 100))
+
+
+def random_energy(rng):
+    if rng.random() < 0.08:
+        return 4095
+    return 25 * rng.randint(0, 80)
+
+
+def random_event(rng):
+    centre = rng.randrange(32)
+    base_time = (4056 + rng.randint(0, 80)) % 4096
+    words = []
+    for _ in range(rng.randint(1, 20)):
+        side = rng.choices([ANODE, CATHODE, STEERING, RESERVED], weights=[40, 40, 17, 3])[0]
+        if side in (ANODE, CATHODE):
+            strip = min(31, max(0, centre + rng.randint(-3, 3)))
+        else:
+            strip = rng.randrange(32)
+        words.append(encode_hit(side, strip, random_energy(rng), jitter(rng, base_time, 20)))
+    return close_event(words)
+
+
+def tied_event(rng):
+    # Keep to even strips with unity gain and no steering hits, so that equal
+    # energies give equal scores
+    centre = rng.randrange(16)
+    base_time = (4056 + rng.randint(0, 80)) % 4096
+    words = []
+    for _ in range(rng.randint(1, 14)):
+        side = rng.choice([ANODE, CATHODE])
+        strip = 2 * min(15, max(0, centre + rng.randint(-3, 3)))
+        words.append(encode_hit(side, strip, 25 * rng.randint(16, 24), jitter(rng, base_time, 12)))
+    return close_event(words)
+
+
+def build_random(case):
+    rng = case.rng
+    case.settings.time_window = rng.randint(8, 24)
+    case.settings.share_window = rng.randint(16, 200)
+    case.settings.irq_mask = 0b0101
+    for lane_settings in case.settings.lanes:
+        lane_settings.gain_offset = [random_gain_offset(rng, index)
+                                     for index in range(model.GAIN_OFFSET_WORDS)]
+    fill_random_depth(case)
+    fill_pair_gain(case, 0, 0xFFFF)
+
+    for lane in range(LANES):
+        for _ in range(80):
+            case.hits[lane] += tied_event(rng) if rng.random() < 0.4 else random_event(rng)
+
+
+# Directed cases
+
+def build_ties(case):
+    directed(case, [
+        [anode(3, 100), cathode(10, 95), cathode(20, 105)],
+        [anode(3, 100), anode(8, 100), cathode(12, 95), cathode(20, 105)],
+        [anode(strip, 1000) for strip in range(0, 12, 2)]
+        + [cathode(strip, 1000) for strip in range(1, 13, 2)],
+        [anode(strip, 800) for strip in range(4, 10)]
+        + [cathode(strip, 800) for strip in range(4, 10)],
+        [anode(3, 100), cathode(10, 95, 130), cathode(20, 105)],
+        [anode(3, 100), anode(8, 200), cathode(15, 205)],
+        [anode(3, 100), anode(8, 110), cathode(15, 105), cathode(20, 100)],
+        [anode(3, 500), anode(8, 500), anode(13, 500), cathode(20, 500)],
+        [anode(3, 100, 4094), cathode(10, 95, 2), cathode(20, 105, 4090)],
+    ])
+
+
+def build_limits(case):
+    seven_anodes = ([cathode(2, 500), cathode(9, 700), cathode(20, 300)]
+                    + [anode(strip, 510 + 40 * strip) for strip in range(1, 22, 4)]
+                    + [anode(25, 300)])
+
+    twenty = []
+    for number in range(8):
+        twenty.append(steering(number, 40 + 10 * number))
+        if number < 6:
+            twenty += [anode(5 * number, 900 - 50 * number), cathode(5 * number + 1, 850 - 50 * number)]
+
+    over_twenty = []
+    for number in range(9):
+        over_twenty.append(steering(number % 8, 100))
+        if number < 7:
+            over_twenty += [anode(4 * number, 300 + 100 * number), cathode(4 * number, 290 + 100 * number)]
+
+    long_event = []
+    for number in range(300):
+        side = (ANODE, CATHODE, STEERING)[number % 3]
+        long_event.append(encode_hit(side, number % 32, number * 37 % 4096, 100 + number % 7))
+    long_event.append(cathode(17, 1500))
+
+    directed(case, [
+        seven_anodes,
+        twenty,
+        over_twenty,
+        long_event,
+        [anode(4, 600), reserved(7, 1234), cathode(9, 590)],
+        [anode(4, 600), cathode(9, 590), reserved(7, 99)],
+        [steering(5, 10)] * 8 + [anode(5, 1000), steering(1, 4000), cathode(12, 1200)],
+        [reserved(1, 10), reserved(2, 20), reserved(3, 30)],
+        [anode(3, 500)],
+        [cathode(3, 500)],
+        [steering(0, 100)],
+        [anode(3, 500, 100), cathode(9, 500, 200)],
+        [anode(3, 500, 100), cathode(9, 500, 116), cathode(20, 500, 117)],
+        [anode(3, 500, 8), cathode(9, 500, 4087), cathode(20, 500, 4088)],
+    ])
+
+
+def build_addback(case):
+    directed(case, [
+        [anode(10, 300), anode(11, 200), cathode(4, 500), cathode(20, 240)],
+        [anode(31, 800), anode(0, 600), cathode(31, 700), cathode(0, 500)],
+        [anode(30, 800), anode(31, 400), cathode(30, 1100), cathode(31, 500)],
+        [anode(14, 400), anode(15, 800), anode(16, 400),
+         cathode(14, 480), cathode(15, 900), cathode(16, 470)],
+        [steering(3, 100), steering(11, 200), steering(19, 300),
+         anode(13, 1000), anode(16, 1000), cathode(2, 1150), cathode(25, 1000)],
+        [steering(0, 4000)] * 8 + [anode(1, 3500), cathode(6, 4095)],
+        [anode(20, 4000), anode(21, 4000), cathode(5, 4095), cathode(9, 4095)],
+        [anode(8, 400), anode(8, 240), anode(9, 1000), cathode(8, 500), cathode(9, 1100)],
+        [steering(7, 500), anode(0, 100), cathode(0, 100)],
+    ])
+
+
+def build_depth(case):
+    pairs = [(0, 30), (0, 0), (500, 600), (1024, 512), (1024, 511), (1000, 1000),
+             (1000, 984), (4095, 64), (4095, 63), (100, 0), (640, 10), (640, 9), (3, 3)]
+    events = [[anode(number, energy_anode), cathode((7 * number + 3) % 32, energy_cathode)]
+              for number, (energy_anode, energy_cathode) in enumerate(pairs)]
+    events.append([anode(31, 4095), cathode(31, 4095)])
+    directed(case, events)
+
+    # Set the largest gains so the corrected energy reaches its 16-bit limit
+    for lane_settings in case.settings.lanes:
+        lane_settings.pair_gain[model.pair_gain_word_index(31, 31)] = 0xFFFFFFFF
+        lane_settings.depth_table[model.DEPTH_MAX] = 0xFFFF
+
+
+CASES = {
+    "workload": build_workload,
+    "random": build_random,
+    "heavy": build_heavy,
+    "ties": build_ties,
+    "limits": build_limits,
+    "addback": build_addback,
+    "depth": build_depth,
+}
+
+
+# Case files
+
+def config_writes(case, result):
+    settings = case.settings
+    writes = [(model.REGISTER_WINDOW, settings.window_word()),
+              (model.REGISTER_IRQ_MASK, settings.irq_mask)]
+
+    for lane, lane_settings in enumerate(settings.lanes):
+        used = sorted({model.gain_offset_index(model.decode_hit(word)) for word in case.hits[lane]})
+        writes += [(model.gain_offset_address(lane, index), lane_settings.gain_offset[index])
+                   for index in used]
+
+        writes += [(model.depth_address(lane, index), lane_settings.depth_table[index])
+                   for index in range(model.DEPTH_ENTRIES)]
+
+        if case.full_pair_gain:
+            used = range(model.PAIR_GAIN_WORDS)
+        else:
+            used = sorted({model.pair_gain_word_index(pairing.x, pairing.y)
+                           for record in result.lanes[lane].records
+                           for pairing in record.pairings})
+        writes += [(model.pair_gain_address(lane, index), lane_settings.pair_gain[index])
+                   for index in used]
+
+    writes.append((model.REGISTER_CTRL, (1 << LANES) - 1))
+    return writes
+
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def write_case(directory, case):
+    for lane, words in enumerate(case.hits):
+        assert words and model.decode_hit(words[-1]).end, f"lane {lane} stream must end an event"
+
+    result = model.Model(case.settings).run(case.hits)
+    writes = config_writes(case, result)
+    directory.mkdir(parents=True, exist_ok=True)
+
+    write_lines(directory / "config.hex",
+                [f"{address:04x}{data:08x}" for address, data in writes] + [f"{CONFIG_END:04x}00000000"])
+    for lane in result.lanes:
+        write_lines(directory / f"hits_{lane.index}.hex", [f"{word:08x}" for word in case.hits[lane.index]])
+        write_lines(directory / f"events_{lane.index}.hex",
+                    [f"{record.hit_count:04x}{len(record.words):04x}" for record in lane.records])
+        write_lines(directory / f"expect_{lane.index}.hex", [f"{word:016x}" for word in lane.words()])
+    write_lines(directory / "counts.hex",
+                [f"{lane.events_closed:08x}" for lane in result.lanes]
+                + [f"{lane.drops_register():08x}" for lane in result.lanes])
+
+    return {"hits": sum(len(words) for words in case.hits),
+            "events": sum(len(lane.records) for lane in result.lanes),
+            "words": sum(len(lane.words()) for lane in result.lanes),
+            "config": len(writes) + 1}
+
+
+def read_lines(path):
+    return [int(line, 16) for line in path.read_text().split()]
+
+
+def read_case(directory):
+    settings = model.Settings()
+    for line in read_lines(directory / "config.hex"):
+        address, data = line >> 32, line & 0xFFFFFFFF
+        if address == CONFIG_END:
+            break
+        settings.write(address, data)
+    hits = [read_lines(directory / f"hits_{lane}.hex") for lane in range(LANES)]
+    return settings, hits
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the czt_recon test cases.")
+    parser.add_argument("--out", type=pathlib.Path, default=DEFAULT_OUT)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("cases", nargs="*", help="case names (default: every case)")
+    arguments = parser.parse_args()
+    unknown = set(arguments.cases) - set(CASES)
+    if unknown:
+        parser.error(f"unknown case: {', '.join(sorted(unknown))}")
+
+    for name in arguments.cases or CASES:
+        case = Case(name, arguments.seed)
+        CASES[name](case)
+        sizes = write_case(arguments.out / name, case)
+        print(f"case {name}: {sizes['hits']} hits, {sizes['events']} events, "
+              f"{sizes['words']} words, {sizes['config']} config lines", flush=True)
+
+
+if __name__ == "__main__":
+    main()
