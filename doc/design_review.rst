@@ -1,0 +1,273 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started.
+Rows DR-01 to DR-28 come from that review, and rows SR-1 to SR-6 from the
+second review of the changed plan. Each row gives the failing case, its
+severity, the fix now in the plan and the interface specification (or the
+reason for none), and the bench run or flow run that covers it. Bench runs are
+named by their ``+test=`` and ``+case=`` arguments, and a run that does not
+exist yet is marked as not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-01
+     - An idle lane's clock gate is off, so a write to its gain map gives the
+       macro no clock edge and a readback never completes.
+     - serious
+     - The maps, their configuration path and the depth table sit behind a
+       second gate, open while the lane runs or a configuration access to it
+       is open.
+     - ``+test=registers``, then ``+test=workload +case=workload``
+   * - DR-02
+     - Clearing enable[2] while ``hit_ready[2]`` is high and a word waits
+       freezes both handshakes, and the half event later resumes with new
+       maps.
+     - serious
+     - Disable is a drain request. The lane finishes the open event, holds
+       ``hit_ready`` low, drains and shows idle. Map access is allowed only
+       when idle, otherwise PSLVERR.
+     - ``+test=disable``
+   * - DR-03
+     - Four lanes of 12-hit events at full rate ask for 1.33 words a cycle,
+       and ``out_ready`` low for over 512 cycles overflows the FIFO.
+     - serious
+     - Output credits for each lane. The loop commits only with a credit, the
+       correction unit never stalls, and ``hit_ready`` follows the hit
+       buffer's fill level.
+     - ``+test=full_rate +case=heavy``
+   * - DR-04
+     - With ``out_ready`` at 1, 1, 0, 1 the FIFO read of the next word is lost
+       or doubled, because one output register cannot hold it.
+     - serious
+     - A two-entry output buffer, with FIFO reads issued ahead and captured at
+       the next edge.
+     - ``+test=random +case=random``
+   * - DR-05
+     - Port 1 reads the address that port 0 writes at the same edge, and the
+       read data is undefined.
+     - serious
+     - Port 1 reads a word only at an edge after the one that wrote it.
+     - Assertion in every SRAM wrapper, live in every bench run
+   * - DR-06
+     - Pairs (a0, c0) and (a0, c1) with equal scores both win in one cycle,
+       and anode a0 is paired twice.
+     - serious
+     - Equal scores rank by pair index, and the candidate mask includes the
+       time-window validity (modulo 4096).
+     - ``+test=directed +case=ties``, ``+test=random +case=random``
+   * - DR-07
+     - A dropped seventh anode hit carries the end of event, so two events are
+       paired as one, and a lost end of event fills the hit buffer.
+     - serious
+     - At most 6 anode, 6 cathode and 8 steering hits are kept, and every
+       end-of-event bit closes its event.
+     - ``+test=directed +case=limits``
+   * - DR-08
+     - A 0.3 ns ``rst_n`` pulse completes a write that never ran, and a
+       ``presetn`` that clears the holding registers runs an access nobody
+       issued.
+     - serious
+     - Four-phase handshake whose holding registers have no reset. An old
+       acknowledge never completes a new access.
+     - ``+test=reset_apb``, ``+test=reset_both``
+   * - DR-09
+     - A read while ``rst_n`` is low never gets ``apb_pready``, and a setup
+       phase during the bridge's reset release is never answered.
+     - serious
+     - The core's reset state is synchronized into ``pclk``, and every access
+       during it ends at once with PSLVERR and read data 0. The bridge starts
+       on the access phase.
+     - ``+test=registers`` (accesses during ``rst_n``), ``+test=reset_apb``,
+       ``+test=reset_both``
+   * - DR-10
+     - The port 1 address pins on the south edge strand either the lookup pins
+       or the tied-off pins of a macro placed flush in a core corner.
+     - serious
+     - Pin sides come from the LEF. Every macro edge with pins, tie-offs
+       included, faces a channel of at least 60 um.
+     - Floorplan check in CI and the first placement's congestion map (not
+       yet run)
+   * - DR-11
+     - The pairing change needs 12 new cells a lane, 48 at four lanes, against
+       30 gates a change.
+     - serious
+     - A0 is built so that the change needs at most 12 gates and no new flop a
+       lane. The bound is read for each copy of the changed logic.
+     - B1 trial, the B1 patch synthesized and its cells counted (not yet run)
+   * - DR-12
+     - One added ``and2b_1`` costs 0.36 to 0.53 ns at ss, and a metal-only
+       change can neither resize nor buffer.
+     - serious
+     - The A0 retire path keeps at least 0.7 ns of setup slack.
+     - A0 sign-off timing of the retire path, recorded in runs/ (not yet run)
+   * - DR-13
+     - A loop that stops on a fixed count ends before a shared cathode's
+       second pairing, and a B1 status fed from the lanes needs a 3 mm new
+       wire.
+     - serious
+     - The loop stops only on an empty mask or four pairings, pick nets and
+       flags are kept, drop pulses reach the register file, reserved bits sit
+       in live registers, and spare clusters hold diodes and chained flops.
+     - Trial B1 ECO on the first routed A0 database (not yet run)
+   * - DR-14
+     - The last scan load leaves the bridge's request high, and when
+       ``test_mode`` falls the core runs an access on a scan-loaded address.
+     - serious
+     - Both resets are asserted before ``test_mode`` falls.
+     - Scan shift simulation, ending with that sequence (not yet run)
+   * - DR-15
+     - The cell ceiling of 180,000 with the size ratio of 1.5 admits 270,000
+       synthesized cells.
+     - minor
+     - Not changed. The ceiling is twice the planned size because synthesis
+       settings alone move the count by half, and the lane-count rule holds
+       the size.
+     - Cell count against the plan in the README after the first synthesis
+       (not yet run)
+   * - DR-16
+     - Above about 102,000 cells at four lanes, three lanes come nearest the
+       planned size, and no floorplan exists for three.
+     - minor
+     - The floorplan scripts take their stripes from ``LANES``. At two lanes
+       the FIFO macros sit between the macro rows.
+     - First synthesis at each lane count (not yet run)
+   * - DR-17
+     - The unit estimates summed to 87,000 and 46,000 cells against totals
+       of 90,000 and 48,000.
+     - minor
+     - The estimates are aligned, with the staging buffers added.
+     - First synthesis (not yet run)
+   * - DR-18
+     - The kit's SRAM views are typical-only abstract models, so every timing
+       figure through a macro may be optimistic.
+     - minor
+     - None possible, since the macros and their views are fixed. Such figures
+       are marked as estimates, and every read is captured with only a mux in
+       front.
+     - None
+   * - DR-19
+     - At the rated load the output runs at 100%, so a steering unit that
+       loses one cycle an event gives 17 cycles an event.
+     - minor
+     - Intake and steering take back-to-back events, and the merge, FIFO and
+       output buffer move a word every cycle.
+     - ``+test=workload +case=workload``, ``FIGURE cycles_per_event``
+   * - DR-20
+     - Two events of two interactions back to back cannot be told from one
+       event of four.
+     - minor
+     - The interaction word carries the lane and a last-of-event bit, and its
+       time field is the anode timestamp.
+     - Field checks of every word in every bench run
+   * - DR-21
+     - A gain above 1.0 on a 4,000-count hit overflows the 12-bit energy
+       field of the hit buffer word.
+     - minor
+     - The calibrated energy is clamped to 0 to 4095 before the hit buffer.
+     - ``+test=random +case=random`` (gains above 1.0 on full-scale hits)
+   * - DR-22
+     - A gain-map read, a divide, a table lookup and two multiplies must fit
+       six cycles at ss, and a one-cycle multiply has under 1 ns of slack.
+     - minor
+     - The plan gives a cycle-by-cycle schedule with both multiplies over two
+       cycles and the spare cycle in the output stage.
+     - Slow-corner paths of the trial placement (not yet run)
+   * - DR-23
+     - A status set in the cycle of its clear, a window write in mid-event,
+       strips 31 and 0, and an anode energy of 0 have no stated outcome.
+     - minor
+     - The interface specification states each outcome (set wins, the window
+       is sampled per event, strips do not wrap, depth clamps to 63).
+     - ``+test=irq`` (set against clear), ``+test=directed +case=addback``
+       (strips 31 and 0), ``+test=directed +case=depth``. A window write in
+       mid-event and a count against its clearing write are not yet run.
+   * - DR-24
+     - The effect and minimum length of each reset are not stated.
+     - minor
+     - The interface specification gives both, including what ``rst_n`` does
+       to the maps, the depth table, the enables and ``out_valid``.
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``
+   * - DR-25
+     - A flow SDC that holds ``scan_en`` at 0 leaves the shift paths without
+       hold repair, and capture has no mode.
+     - minor
+     - The flow leaves ``scan_en`` free, and capture is stated not to be a
+       signed-off mode.
+     - Hold in ``shift`` at the fast corner in the first sign-off (not yet
+       run)
+   * - DR-26
+     - A design that takes 14 cycles from a commit to its interaction passes
+       every check, and the commit is not visible at the ports.
+     - minor
+     - The plan gives the schedule from the end of an event. The bench
+       measures it at the ports, and an RTL assertion checks the commit to
+       output part.
+     - ``+test=latency``, and the assertion in the output stage
+   * - DR-27
+     - Fed over every top strap, the grid shows under 1% drop, but the chip's
+       grid can reach the block only at its edges.
+     - minor
+     - The supply pins are the strap ends at the edges, named as the feed
+       points, and the straps are sized with 6 mW added to each SRAM.
+     - IR-drop figures of the first whole sign-off (not yet run)
+   * - DR-28
+     - 9 ns in and 9 ns out of a 20 ns period leave about 1.7 ns from
+       ``apb_paddr`` to ``apb_pslverr``.
+     - minor
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from ``pclk``
+       registers.
+     - APB port paths of the first sign-off (not yet run)
+   * - SR-1
+     - A corrected interaction that meets a busy merge has nowhere to wait,
+       since the correction unit never stalls.
+     - serious
+     - A staging buffer of 8 words a lane ahead of the merge. A credit is
+       taken at commit and returned when the merge moves the word.
+     - ``+test=full_rate +case=heavy``, ``+test=workload +case=workload``,
+       and the staging-buffer assertions in the output stage
+   * - SR-2
+     - Sign-off does not check that SRAM read data survives until the capture
+       register samples it.
+     - serious
+     - The capture register sits in the SRAM wrapper on the macro's gated
+       clock. A check of the project's own compares, at each corner,
+       capture clock arrival plus hold with macro clock arrival plus data
+       retention.
+     - The project's own SRAM capture check at each corner (not yet run)
+   * - SR-3
+     - In B1 a shared cathode can pair with an anode strip that is not
+       adjacent to it.
+     - serious
+     - Adjacency bits ``adj[i][j]`` are registered in A0 with the shared
+       flags, and the loop is shaped so that B1 masks the non-adjacent rows.
+     - A bench run of shared pairings on the B1 RTL (not yet run)
+   * - SR-4
+     - Add-back was not defined, so the model and the RTL could differ on
+       which hits are merged or removed.
+     - serious
+     - Add-back is defined exactly in the interface specification. Every hit
+       survives, and the shared-flag rule is stated.
+     - ``+test=directed +case=addback``, ``+test=random +case=random``
+   * - SR-5
+     - No minimum reset length was given.
+     - minor
+     - ``rst_n`` is held low for at least 200 ns and ``presetn`` for at least
+       400 ns.
+     - ``+test=reset_core``, ``+test=reset_both``
+   * - SR-6
+     - One dropped-hit pulse fed both the A0 counters and the B1 status, so
+       steering and reserved-side drops would set the hit overflow.
+     - serious
+     - Two pulses a lane, ``drop_strip`` and ``drop_other``, both counted in
+       A0. The B1 status is set from ``drop_strip`` only.
+     - ``+test=directed +case=limits`` for the counts. A bench run of the
+       overflow status on the B1 RTL (not yet run).
