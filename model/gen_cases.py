@@ -128,7 +128,7 @@ def build_workload(case):
 
 
 def build_heavy(case):
-    paired_stream(case, events=60, steering_count=0)
+    paired_stream(case, events=120, steering_count=0)
 
 
 # Random events

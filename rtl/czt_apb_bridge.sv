@@ -1,0 +1,111 @@
+// APB bridge
+
+module czt_apb_bridge (
+  input  logic        pclk,
+  input  logic        presetn,
+  input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [15:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  output logic        request,
+  input  logic        acknowledge,
+  output logic [13:0] request_addr,
+  output logic        request_write,
+  output logic [31:0] request_wdata,
+  input  logic [31:0] response_rdata,
+  input  logic        response_error,
+  input  logic        irq_core,
+  output logic        irq
+);
+
+  logic access;
+  logic acknowledge_seen;
+  logic core_running;
+  logic start;
+  logic complete;
+
+  // Core reset state
+  // The core pin clears this synchronizer at once, so that a reset of the core alone is seen
+  // even when it is shorter than a pclk cycle, and presetn does not clear it.
+  czt_sync2 #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_core_state (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (core_rst_n),
+    .q     (core_running)
+  );
+
+  czt_sync2 #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_acknowledge_sync (
+    .clk   (pclk),
+    .rst_n (presetn),
+    .d     (acknowledge),
+    .q     (acknowledge_seen)
+  );
+
+  czt_sync2 #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_irq_sync (
+    .clk   (pclk),
+    .rst_n (presetn),
+    .d     (irq_core),
+    .q     (irq)
+  );
+
+  // Access phase not yet answered
+  assign access   = apb_psel && apb_penable && !apb_pready;
+  assign start    = access && core_running && !request && !acknowledge_seen;
+  assign complete = core_running && request && acknowledge_seen;
+
+  // Four-phase request
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      request <= 1'b0;
+    end else if (!core_running || complete) begin
+      request <= 1'b0;
+    end else if (start) begin
+      request <= 1'b1;
+    end
+  end
+
+  // Holding registers, stable while the request is open
+  always_ff @(posedge pclk) begin
+    if (start) begin
+      request_addr  <= apb_paddr[15:2];
+      request_write <= apb_pwrite;
+      request_wdata <= apb_pwdata;
+    end
+  end
+
+  // Answer
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata  <= '0;
+    end else if (access && !core_running) begin
+      apb_pready  <= 1'b1;
+      apb_pslverr <= 1'b1;
+      apb_prdata  <= '0;
+    end else if (complete) begin
+      apb_pready  <= 1'b1;
+      apb_pslverr <= response_error;
+      apb_prdata  <= response_rdata;
+    end else begin
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+    end
+  end
+
+endmodule
