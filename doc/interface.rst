@@ -357,9 +357,8 @@ At four lanes this is one interaction in every cycle.
 
 With one lane active, ``out_ready`` high and the block otherwise empty, the
 first interaction of an event whose end-of-event hit is kept is valid at
-``out_data`` at most 25 cycles after the cycle in which that hit was accepted
-(to be confirmed against the RTL). The further interactions of the event follow
-in consecutive cycles. The plan, section Pipeline and throughput, gives the
+``out_data`` exactly 47 cycles after the cycle in which that hit was accepted.
+The further interactions of the event follow in consecutive cycles. The plan, section Pipeline and throughput, gives the
 schedule.
 
 
