@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+# Testbench runner
+
+import argparse
+import json
+import os
+import pathlib
+import shlex
+import subprocess
+import sys
+
+
+def run_name(plusargs):
+    return ",".join(word.lstrip("+") for word in plusargs.split())
+
+
+def passed(output):
+    # Verilator closes a run with report lines that begin with "- ", after the bench's own last line.
+    lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
+    if not lines or lines[-1].strip() != "BENCH PASS":
+        return False
+    return not any("BENCH FAIL" in line or "$error" in line for line in lines)
+
+
+def run(command, log, timeout):
+    print(" ".join(shlex.quote(word) for word in command), flush=True)
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+        output = result.stdout + result.stderr
+        code = result.returncode
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode() + (expired.stderr or b"").decode() + "\ntimed out\n"
+        code = -1
+    log.write_text(output)
+    return code, output
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--simulator", required=True, help="command line of the four-state simulator")
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--only", choices=["verilator", "simulator", "both"], default="both")
+    parser.add_argument("--timeout", type=int, default=600)
+    args = parser.parse_args()
+
+    design = json.loads(pathlib.Path(args.design).read_text())
+    bench = design.get("bench") or {}
+    if not bench.get("top") or not bench.get("files"):
+        sys.exit("design.json has no bench yet")
+
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    period = design["clocks"][0]["period_ns"]
+    runs = bench.get("plusargs") or [""]
+    sources = [os.path.expandvars(path) for path in design["files"] + bench["files"]]
+    includes = [f"-I{folder}" for folder in design.get("inc", []) + bench.get("inc", [])]
+    defines = [f"+define+{name}" for name in bench.get("defines", [])]
+    timescale = bench.get("timescale", "1ns/1ps")
+    failed = []
+
+    # build and run every run in Verilator
+    if args.only in ("verilator", "both"):
+        build = out / "verilator"
+        command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", str(args.threads),
+                   "--timescale", timescale, "--top-module", bench["top"], "--Mdir", str(build),
+                   "-o", "bench", *includes, *defines, *sources]
+        code, _ = run(command, out / "verilator_build.log", args.timeout)
+        if code != 0:
+            sys.exit(f"Verilator build failed, see {out / 'verilator_build.log'}")
+        for plusargs in runs:
+            name = run_name(plusargs) or "default"
+            command = [str(build / "bench"), *plusargs.split(), f"+period_ns={period}"]
+            code, output = run(command, out / f"verilator_{name}.log", args.timeout)
+            verdict = "pass" if code == 0 and passed(output) else "FAIL"
+            print(f"verilator {name}: {verdict}", flush=True)
+            if verdict != "pass":
+                failed.append(f"verilator {name}")
+
+    # run the first run in the four-state simulator
+    if args.only in ("simulator", "both"):
+        plusargs = runs[0]
+        name = run_name(plusargs) or "default"
+        command = [*shlex.split(args.simulator), "--top", bench["top"], *includes, *defines,
+                   "--timescale", timescale, *sources, *plusargs.split(), f"+period_ns={period}"]
+        code, output = run(command, out / f"simulator_{name}.log", args.timeout)
+        verdict = "pass" if code == 0 and passed(output) else "FAIL"
+        print(f"simulator {name}: {verdict}", flush=True)
+        if verdict != "pass":
+            failed.append(f"simulator {name}")
+
+    if failed:
+        sys.exit("failed: " + ", ".join(failed))
+    print("every run passed")
+
+
+if __name__ == "__main__":
+    main()

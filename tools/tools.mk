@@ -1,0 +1,21 @@
+# Tool commands
+
+THREADS := 8
+
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD = $(SYNTH) $(SYNTH_SCRIPT)
+
+# layout
+LAYOUT := laypnr
+LAYOUT_FLAGS := -no_init -no_splash -exit -threads $(THREADS)
+LAYOUT_CMD = $(LAYOUT) $(LAYOUT_FLAGS)
+
+# four-state simulation
+SIM := poppy
+SIM_CMD = $(SIM) sim --threads $(THREADS)
+
+# equivalence, through the reference writer of synthesis and the checker
+EQUIV_CMD = tools/equiv.sh
+EQUIV_WALL_SECONDS := 3600
