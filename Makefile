@@ -1,0 +1,96 @@
+# Build of czt_recon
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := synth
+
+LANES ?= 3
+BUILD := build
+
+include tools/tools.mk
+
+# kit views
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+CELL_LIB_SLOW := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+# SRAM views for the flow, made at run time from the kit's
+MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+VIEWS := $(BUILD)/views
+MACRO_LIBS := $(MACROS:%=$(VIEWS)/%.lib)
+MACRO_LEFS := $(MACROS:%=$(VIEWS)/%.lef)
+
+# sources, from design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+
+# synthesis
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/czt_recon.v
+
+.PHONY: views synth equiv bench sim model early checks signoff ci clean
+
+views: $(MACRO_LIBS) $(MACRO_LEFS)
+
+$(MACRO_LIBS) $(MACRO_LEFS) &: scripts/macro_views.py
+	python3 scripts/macro_views.py --pdk-root $(PDK_ROOT) --out $(VIEWS) $(MACROS)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(MACRO_LIBS) design.json
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
+	$(SYNTH_CMD) out $(SYNTH_DIR) threads $(THREADS) lanes $(LANES) files $(SYNTH_DIR)/rtl.f \
+	  sdc constraints/func.sdc cell_lib $(CELL_LIB_SLOW) macro_libs "$(MACRO_LIBS)" \
+	  tech_lef $(TECH_LEF) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# layout, on the run-time SRAM views
+LAYOUT_VIEWS := $(VIEWS)
+LAYOUT_VIEW_FILES := $(MACRO_LIBS) $(MACRO_LEFS)
+include flow/layout.mk
+
+# Prove the last netlist of the flow equal to the RTL. The routed netlist is taken if it exists,
+# else the synthesized one, so that this target never starts the layout.
+EQUIV_NETLIST ?= $(or $(wildcard $(LAYOUT_FINAL_NETLIST)),$(SYNTH_NETLIST))
+
+equiv: $(SYNTH_NETLIST)
+	mkdir -p $(BUILD)/eq
+	THREADS=$(THREADS) EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) $(EQUIV_CMD) $(EQUIV_NETLIST) \
+	  $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl.f $(LANES) $(CELL_LIB_SLOW) "$(MACRO_LIBS)" $(BUILD)/eq \
+	  2>&1 | tee $(BUILD)/eq/equiv.log
+
+# testbench: every run in Verilator, and the first in the simulator
+bench:
+	python3 tools/bench.py --out $(BUILD)/testbench --simulator "$(SIM_CMD)" --threads $(THREADS)
+
+sim:
+	python3 tools/bench.py --out $(BUILD)/testbench --simulator "$(SIM_CMD)" --only simulator
+
+# test cases from the reference model
+model:
+	python3 model/gen_cases.py --out tests/cases
+
+# sign-off
+SIGNOFF_CONFIG := signoff/czt_recon.toml
+EARLY_INPUT ?= $(or $(wildcard $(LAYOUT_PLACED_DEF)),$(SYNTH_NETLIST))
+CHECKS ?= lock,design,bench
+
+early: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
+
+checks:
+	signoff run $(SIGNOFF_CONFIG) --only $(CHECKS) --out $(BUILD)/signoff_only
+
+signoff: gds
+	$(MAKE) equiv
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/czt_recon
+
+# continuous integration
+ci:
+	$(MAKE) checks CHECKS=lock,design,bench
+	$(MAKE) route
+	$(MAKE) equiv
+	$(MAKE) early
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,115 @@
+# Power grid
+
+set stage_input 1_floorplan.odb
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# Connect the supply pins of cells and SRAMs
+add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+add_global_connection -net VGND -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+global_connect
+set_voltage_domain -power VPWR -ground VGND
+
+# Estimate the supply current
+# The fast corner bounds the typical power from above. Cell power at this stage has no wires or
+# clock tree, so it is doubled; each SRAM is taken at its Liberty power plus 6 mW.
+set supply 1.8
+set drop_limit [expr {0.03 * $supply}]
+set corner [sta::find_corner fast]
+set sram_extra 0.006
+set groups [sta::design_power $corner]
+set cell_power [expr {2.0 * ([lindex $groups 3] - [lindex $groups 19])}]
+set sram_current {}
+set sram_power 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set power [expr {[lindex [sta::instance_power [sta::find_instance [$inst getName]] $corner] 3] + $sram_extra}]
+  dict set sram_current [$inst getName] [expr {$power / $supply}]
+  set sram_power [expr {$sram_power + $power}]
+}
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
+set cell_density [expr {$cell_power / $supply / ($core_width * $core_height)}]
+puts [format "pdn: cells %.1f mW, SRAMs %.1f mW, supply current %.1f mA" \
+  [expr {1e3 * $cell_power}] [expr {1e3 * $sram_power}] [expr {1e3 * ($cell_power + $sram_power) / $supply}]]
+
+# Find the densest horizontal stripe, through a row of SRAMs
+set density $cell_density
+foreach {name current} $sram_current {
+  set box [[$block findInst $name] getBBox]
+  set stripe_current [expr {$cell_density * $core_width * [ord::dbu_to_microns [$box dy]]}]
+  foreach {other other_current} $sram_current {
+    set other_box [[$block findInst $other] getBBox]
+    if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      set stripe_current [expr {$stripe_current + $other_current}]
+    }
+  }
+  set density [expr {max($density, $stripe_current / ($core_width * [ord::dbu_to_microns [$box dy]]))}]
+}
+puts [format "pdn: current density %.3g A/um2 on average, %.3g A/um2 in the densest SRAM row" \
+  [expr {$cell_density + [tcl::mathop::+ {*}[dict values $sram_current]] / ($core_width * $core_height)}] $density]
+
+# Size the met5 straps
+# Each met5 strap is fed at its west and east ends and carries the current of a stripe one pitch
+# high, so its drop at the centre is density * pitch * (sheet / width) * core_width^2 / 8. The
+# pitch gives every SRAM three straps of each net over its supply pins; the width then meets 60% of
+# the drop limit. The rest is left for met4, the vias and the met1 rails.
+set sram_pin_span 1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set sram_pin_span [expr {min($sram_pin_span, [ord::dbu_to_microns [[$inst getBBox] dy]] - 10.0)}]
+  }
+}
+set met5 [$tech findLayer met5]
+set met5_pitch_grid [ord::dbu_to_microns [$met5 getPitch]]
+set met5_pitch [expr {$met5_pitch_grid * floor($sram_pin_span / 3.0 / $met5_pitch_grid)}]
+set met5_sheet [$met5 getResistance]
+set met5_drop [expr {0.6 * $drop_limit}]
+set met5_width [expr {$density * $met5_pitch * $met5_sheet * $core_width * $core_width / (8.0 * $met5_drop)}]
+set met5_width [expr {max([ord::dbu_to_microns [$met5 getWidth]], 0.1 * ceil(10.0 * $met5_width))}]
+
+# Size the met4 straps
+# Each channel between macros holds a strap of each net, since its rows lie between two macros;
+# the narrowest channel (60 um) sets the pitch. The width takes one via4 from met5. Their drop, and
+# that of the met1 rails between them, is small at this pitch and is printed as a check.
+set met4 [$tech findLayer met4]
+set met4_pitch 50.0
+set met4_width 1.2
+set met4_sheet [$met4 getResistance]
+set met4_drop [expr {$density * $met4_pitch * $met4_sheet / $met4_width * $met5_pitch * $met5_pitch / 8.0}]
+set rail_width 0.48
+set rail_sheet [[$tech findLayer met1] getResistance]
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set rail_drop [expr {$cell_density * $row_height * $rail_sheet / $rail_width * $met4_pitch * $met4_pitch / 8.0}]
+set met5_drop_estimate [expr {$density * $met5_pitch * $met5_sheet / $met5_width * $core_width * $core_width / 8.0}]
+set met4_tracks [expr {100.0 * 2 * ($met4_width + 2 * [ord::dbu_to_microns [$met4 getSpacing]]) / $met4_pitch}]
+puts [format "pdn: met5 straps %.2f um every %.1f um, met4 straps %.2f um every %.1f um (%.1f%% of met4 tracks)" \
+  $met5_width $met5_pitch $met4_width $met4_pitch $met4_tracks]
+puts [format "pdn: estimated drop %.1f mV on met5, %.2f mV on met4, %.2f mV on the rails, limit %.1f mV" \
+  [expr {1e3 * $met5_drop_estimate}] [expr {1e3 * $met4_drop}] [expr {1e3 * $rail_drop}] [expr {1e3 * $drop_limit}]]
+
+# Build the core grid
+# The strap ends on the die edges are the block's supply pins.
+define_pdn_grid -name core -pins {met4 met5}
+add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer met4 -width $met4_width -pitch $met4_pitch \
+  -offset [expr {$met4_pitch / 4}] -spacing [expr {$met4_pitch / 2 - $met4_width}] -extend_to_boundary
+add_pdn_stripe -grid core -layer met5 -width $met5_width -pitch $met5_pitch \
+  -offset [expr {$met5_pitch / 4}] -spacing [expr {$met5_pitch / 2 - $met5_width}] -extend_to_boundary
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# Join each SRAM's met4 supply ring to the met5 straps that cross it
+define_pdn_grid -name sram -macro -cells [join $sram_masters |] -halo {2 2 2 2} -grid_over_boundary
+add_pdn_connect -grid sram -layers {met4 met5}
+pdngen
+
+# Check that every supply shape is joined
+check_power_grid -net VPWR
+check_power_grid -net VGND
+
+write_db $layout_dir/2_pdn.odb

@@ -1,0 +1,47 @@
+# Routing
+
+# Port budgets count from the mean clock arrival of the built tree, so the constraints must be
+# read as after the tree; read before it, they pad every input with hold delay.
+set stage_input 4_cts.odb
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+set_routing_layers -signal met1-met4 -clock met1-met4
+set_placement_padding -masters $tie_master -left 1 -right 1
+set_propagated_clock [all_clocks]
+
+# Route globally
+set_route_capacity
+global_route -congestion_iterations 50 -congestion_report_file $layout_dir/5_route_congestion.rpt -verbose
+
+# Repair timing on the global routes
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+
+# Legalize the repairs and reroute the nets that moved
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Protect the gates against antenna charge
+# A 30% margin covers the ratios that detailed routing adds on long nets.
+repair_antennas ${cell_prefix}diode_2 -iterations 5 -ratio_margin 30
+
+# Fill the rows
+filler_placement [list ${cell_prefix}decap_* ${cell_prefix}fill_*]
+global_connect
+
+# Route in detail
+detailed_route -output_drc $layout_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+check_antennas
+
+# Report timing on the routes
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -sort_by_slack
+report_design_area
+
+write_db $layout_dir/5_route.odb
+write_verilog $layout_dir/5_route.v
