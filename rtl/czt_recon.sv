@@ -1,7 +1,7 @@
 // CZT event reconstructor
 
 module czt_recon #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -317,7 +317,7 @@ module czt_regfile #(
     if (state == STATE_DECODE) begin
       response_error <= access_error;
       response_rdata <= (access_map || access_error) ? '0 : register_rdata;
-    end else if (map_done) begin
+    end else if (map_done && !request_write) begin
       response_rdata <= map_rdata;
     end
   end

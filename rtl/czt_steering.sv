@@ -117,6 +117,7 @@ module czt_steering (
   // Add-back arithmetic
   logic [11:0] channel_energy [6];
   logic [1:0]  source_step;
+  logic        source_active;
   logic [11:0] anode_source [2];
   logic [11:0] cathode_source [2];
   logic [5:0]  anode_neighbour [6];
@@ -339,19 +340,25 @@ module czt_steering (
   // E + (N >> 3) equals (8 E + N) >> 3.
   assign source_step = 2'(work_step - STEP_SOURCES);
 
+  // The step counter also takes the value 3 outside the three source steps, which would
+  // address slots 6 and 7. Those reads are masked, so simulation sees no unknown value.
+  assign source_active = (source_step != 2'd3);
+
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      anode_source[k] = work_anode_energy[2 * source_step + k];
-      cathode_source[k] = work_cathode_energy[2 * source_step + k];
+      anode_source[k] = source_active ? work_anode_energy[2 * source_step + k] : '0;
+      cathode_source[k] = source_active ? work_cathode_energy[2 * source_step + k] : '0;
     end
     for (int h = 0; h < 6; h++) begin
       anode_total[h] = (source_step == 2'd0) ? {1'b0, work_anode_energy[h], 3'b000} : anode_partial[h];
       cathode_total[h] = (source_step == 2'd0) ? {1'b0, work_cathode_energy[h], 3'b000} : cathode_partial[h];
       for (int k = 0; k < 2; k++) begin
         anode_total[h] = anode_total[h]
-                       + (16'(anode_source[k]) & {16{anode_neighbour[h][2 * source_step + k]}});
+                       + (16'(anode_source[k])
+                          & {16{source_active && anode_neighbour[h][2 * source_step + k]}});
         cathode_total[h] = cathode_total[h]
-                         + (16'(cathode_source[k]) & {16{cathode_neighbour[h][2 * source_step + k]}});
+                         + (16'(cathode_source[k])
+                            & {16{source_active && cathode_neighbour[h][2 * source_step + k]}});
       end
       anode_final[h] = anode_total[h][15] ? ENERGY_MAX : anode_total[h][14:3];
       cathode_final[h] = cathode_total[h][15] ? ENERGY_MAX : cathode_total[h][14:3];
