@@ -26,7 +26,7 @@ exist yet is marked as not yet run.
      - The maps, their configuration path and the depth table sit behind a
        second gate, open while the lane runs or a configuration access to it
        is open.
-     - ``+test=registers``, then ``+test=workload +case=workload``
+     - ``+test=registers +case=ties``, then ``+test=workload +case=workload``
    * - DR-02
      - Clearing enable[2] while ``hit_ready[2]`` is high and a word waits
        freezes both handshakes, and the half event later resumes with new
@@ -35,7 +35,7 @@ exist yet is marked as not yet run.
      - Disable is a drain request. The lane finishes the open event, holds
        ``hit_ready`` low, drains and shows idle. Map access is allowed only
        when idle, otherwise PSLVERR.
-     - ``+test=disable``
+     - ``+test=disable +case=heavy``
    * - DR-03
      - Four lanes of 12-hit events at full rate ask for 1.33 words a cycle,
        and ``out_ready`` low for over 512 cycles overflows the FIFO.
@@ -78,7 +78,7 @@ exist yet is marked as not yet run.
      - serious
      - Four-phase handshake whose holding registers have no reset. An old
        acknowledge never completes a new access.
-     - ``+test=reset_apb``, ``+test=reset_both``
+     - ``+test=reset_apb +case=random``, ``+test=reset_both +case=random``
    * - DR-09
      - A read while ``rst_n`` is low never gets ``apb_pready``, and a setup
        phase during the bridge's reset release is never answered.
@@ -86,8 +86,8 @@ exist yet is marked as not yet run.
      - The core's reset state is synchronized into ``pclk``, and every access
        during it ends at once with PSLVERR and read data 0. The bridge starts
        on the access phase.
-     - ``+test=registers`` (accesses during ``rst_n``), ``+test=reset_apb``,
-       ``+test=reset_both``
+     - ``+test=registers +case=ties`` (accesses during ``rst_n``),
+       ``+test=reset_apb +case=random``, ``+test=reset_both +case=random``
    * - DR-10
      - The port 1 address pins on the south edge strand either the lookup pins
        or the tied-off pins of a macro placed flush in a core corner.
@@ -100,15 +100,15 @@ exist yet is marked as not yet run.
      - The pairing change needs 12 new cells a lane, 48 at four lanes, against
        30 gates a change.
      - serious
-     - A0 is built so that the change needs at most 12 gates and no new flop a
-       lane. The bound is read for each copy of the changed logic.
+     - The bound is read for each copy of the changed logic. The adopted
+       change is estimated at 18 to 30 gates and no new flop a lane.
      - B1 trial, the B1 patch synthesized and its cells counted (not yet run)
    * - DR-12
      - One added ``and2b_1`` costs 0.36 to 0.53 ns at ss, and a metal-only
        change can neither resize nor buffer.
      - serious
      - The A0 retire path keeps at least 0.7 ns of setup slack.
-     - A0 sign-off timing of the retire path, recorded in runs/ (not yet run)
+     - A0 sign-off timing of the retire path, kept as a run record (not yet run)
    * - DR-13
      - A loop that stops on a fixed count ends before a shared cathode's
        second pairing, and a B1 status fed from the lanes needs a 3 mm new
@@ -131,21 +131,25 @@ exist yet is marked as not yet run.
      - Not changed. The ceiling is twice the planned size because synthesis
        settings alone move the count by half, and the lane-count rule holds
        the size.
-     - Cell count against the plan in the README after the first synthesis
-       (not yet run)
+     - Run record "First synthesis at two, three and four lanes" (85,010
+       cells at three lanes)
    * - DR-16
      - Above about 102,000 cells at four lanes, three lanes come nearest the
        planned size, and no floorplan exists for three.
      - minor
-     - The floorplan scripts take their stripes from ``LANES``. At two lanes
-       the FIFO macros sit between the macro rows.
-     - First synthesis at each lane count (not yet run)
+     - Three lanes are chosen (57,132, 85,010 and 113,585 cells at two, three
+       and four lanes), with 11 macros. The floorplan scripts take their
+       stripes from the netlist and lay out three. Absent lane windows answer
+       PSLVERR.
+     - Run record "First synthesis at two, three and four lanes", and
+       ``+test=registers +case=ties`` for the absent lane
    * - DR-17
      - The unit estimates summed to 87,000 and 46,000 cells against totals
        of 90,000 and 48,000.
      - minor
-     - The estimates are aligned, with the staging buffers added.
-     - First synthesis (not yet run)
+     - The plan now gives the synthesized count of each unit. A lane came to
+       about 28,200 cells against the 21,000 estimated.
+     - Run record "First synthesis at two, three and four lanes"
    * - DR-18
      - The kit's SRAM views are typical-only abstract models, so every timing
        figure through a macro may be optimistic.
@@ -159,8 +163,10 @@ exist yet is marked as not yet run.
        loses one cycle an event gives 17 cycles an event.
      - minor
      - Intake and steering take back-to-back events, and the merge, FIFO and
-       output buffer move a word every cycle.
-     - ``+test=workload +case=workload``, ``FIGURE cycles_per_event``
+       output buffer move a word every cycle. The steering unit hands every
+       event on at a fixed age of 14 cycles, since an age that followed the
+       event lost 3 output cycles in 960 at four lanes.
+     - ``+test=workload +case=workload``, ``FIGURE cycles_per_event`` 16.000
    * - DR-20
      - Two events of two interactions back to back cannot be told from one
        event of four.
@@ -179,8 +185,10 @@ exist yet is marked as not yet run.
        six cycles at ss, and a one-cycle multiply has under 1 ns of slack.
      - minor
      - The plan gives a cycle-by-cycle schedule with both multiplies over two
-       cycles and the spare cycle in the output stage.
-     - Slow-corner paths of the trial placement (not yet run)
+       cycles. The correction unit takes exactly six cycles with no whole spare
+       cycle, and the spare cycle of the budget lies in the output stage.
+     - The correction unit's six-cycle assertion in every bench run.
+       Slow-corner paths of the correction unit (not yet run).
    * - DR-23
      - A status set in the cycle of its clear, a window write in mid-event,
        strips 31 and 0, and an anode energy of 0 have no stated outcome.
@@ -195,7 +203,8 @@ exist yet is marked as not yet run.
      - minor
      - The interface specification gives both, including what ``rst_n`` does
        to the maps, the depth table, the enables and ``out_valid``.
-     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``
+     - ``+test=reset_core +case=random``, ``+test=reset_apb +case=random``,
+       ``+test=reset_both +case=random``
    * - DR-25
      - A flow SDC that holds ``scan_en`` at 0 leaves the shift paths without
        hold repair, and capture has no mode.
@@ -208,10 +217,12 @@ exist yet is marked as not yet run.
      - A design that takes 14 cycles from a commit to its interaction passes
        every check, and the commit is not visible at the ports.
      - minor
-     - The plan gives the schedule from the end of an event. The bench
-       measures it at the ports, and an RTL assertion checks the commit to
+     - The plan gives the schedule from the end of an event, exactly 47
+       cycles, of which 9 lie between a commit and ``out_data``. The bench
+       measures it at the ports, and two RTL assertions check the commit to
        output part.
-     - ``+test=latency``, and the assertion in the output stage
+     - ``+test=latency +case=random`` (47 cycles), the correction unit's
+       six-cycle assertion and the output stage's three-cycle assertion
    * - DR-27
      - Fed over every top strap, the grid shows under 1% drop, but the chip's
        grid can reach the block only at its edges.
@@ -247,8 +258,11 @@ exist yet is marked as not yet run.
      - In B1 a shared cathode can pair with an anode strip that is not
        adjacent to it.
      - serious
-     - Adjacency bits ``adj[i][j]`` are registered in A0 with the shared
-       flags, and the loop is shaped so that B1 masks the non-adjacent rows.
+     - A shared cathode pairs only with the anode hits of its adjacent pair,
+       at most twice. B1 gates its pairs' validity with the adjacency bits,
+       keeps its column open at the first pairing and retires it at the
+       second. The adjacency bits and shared flags are registered in A0, and
+       keeping the shared flags through synthesis is open.
      - A bench run of shared pairings on the B1 RTL (not yet run)
    * - SR-4
      - Add-back was not defined, so the model and the RTL could differ on
@@ -262,7 +276,7 @@ exist yet is marked as not yet run.
      - minor
      - ``rst_n`` is held low for at least 200 ns and ``presetn`` for at least
        400 ns.
-     - ``+test=reset_core``, ``+test=reset_both``
+     - ``+test=reset_core +case=random``, ``+test=reset_both +case=random``
    * - SR-6
      - One dropped-hit pulse fed both the A0 counters and the B1 status, so
        steering and reserved-side drops would set the hit overflow.

@@ -3,16 +3,16 @@ czt_recon interface specification
 =================================
 
 ``czt_recon`` is the event reconstructor of a gamma-camera module. It takes
-the strip hits of up to four CZT crystals, one crystal per lane, and delivers
+the strip hits of three CZT crystals, one crystal per lane, and delivers
 paired, depth-corrected gamma interactions on one output stream. Each lane
 calibrates its hits, adds back charge shared between neighbouring strips,
 pairs anode hits with cathode hits and corrects the energy of every pairing for
 strip-pair gain and depth. You configure the block, load its maps and read its
 status over APB.
 
-The parameter ``LANES`` (2 to 4, planned 4) sets the number of lanes. This
-specification covers both steppings, which behave alike except where section
-B1 stepping says otherwise.
+The parameter ``LANES`` sets the number of lanes. It accepts 2 to 4, and the
+block is built with 3. This specification covers both steppings, which behave
+alike except where section B1 stepping says otherwise.
 
 
 Ports
@@ -277,7 +277,10 @@ which it has a candidate and an output credit, it commits the best-ranked
 candidate and removes every candidate in that pair's row and column. The loop
 ends when no candidate is left or after the fourth pairing, so an event gives
 at most four interactions. The last pairing of an event is marked as the last
-of its event. An event with no valid pair gives no interaction.
+of its event. An event with no valid pair gives no interaction. An event
+without a kept anode hit or without a kept cathode hit is discarded after the
+intake, so it gives no interaction either, but it still counts in
+``EVENTS_L``.
 
 Because a committed pair removes its row and column, the pairings of an event
 follow rank order.
@@ -353,13 +356,14 @@ With every lane fed back-to-back events of 16 hits (six anode, six cathode and
 four steering hits, giving four pairings) and ``out_ready`` held high, every
 lane closes one event in at most 16 cycles on average. An event closes when its
 last interaction leaves at ``out_data``, or when its loop ends with no pairing.
-At four lanes this is one interaction in every cycle.
+At three lanes this is 19.5 million events a second and 12 interactions in
+every 16 cycles.
 
 With one lane active, ``out_ready`` high and the block otherwise empty, the
 first interaction of an event whose end-of-event hit is kept is valid at
 ``out_data`` exactly 47 cycles after the cycle in which that hit was accepted.
-The further interactions of the event follow in consecutive cycles. The plan, section Pipeline and throughput, gives the
-schedule.
+The further interactions of the event follow in consecutive cycles. The plan,
+section Pipeline and throughput, gives the schedule.
 
 
 Backpressure and credits
@@ -388,6 +392,11 @@ event that is processed completely. Once the enable bit is 0 and the lane's
 pipeline and staging buffer are empty, the lane's bit in ``STATUS`` reads 1
 (idle). Idle does not wait for the lane's words that are already in the shared
 FIFO or the output buffer.
+
+``hit_ready`` follows the enable bit one ``clk`` cycle late. A hit offered in
+the first cycle after the bit clears can therefore still be accepted. If no
+event is open, that hit opens one, and the lane accepts the rest of it up to
+its end-of-event bit before it drains.
 
 A lane that is disabled and idle holds ``hit_ready`` low. Setting the enable
 bit again while the lane drains makes it run again, and idle may then never
@@ -469,13 +478,30 @@ table does not name read 0 and ignore writes.
      - kept
      - w = 0 to 511, strip-pair gain word (section Correction)
 
-``ID`` reads 0x435A5404 at four lanes. A write of any value to ``DROPS_L``
+``ID`` reads 0x435A5403 at three lanes. A write of any value to ``DROPS_L``
 clears both of its counts. Writes to ``ID``, ``STATUS`` and ``EVENTS_L`` are
 ignored without an error. A write of 1 to a bit of ``IRQ_STATUS`` clears it,
 and a write of 0 leaves it unchanged.
 
 Each access takes wait states, whose number is free. Every access completes
-within 20 ``pclk`` cycles of its access phase.
+within 20 ``pclk`` cycles of its access phase. The bridge answers with
+``apb_pready`` high for exactly one ``pclk`` cycle, with ``apb_prdata`` and
+``apb_pslverr`` valid in that cycle. The access times depend on the phase
+between the clocks. Typical figures, from the setup phase to the cycle with
+``apb_pready`` high, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Access
+     - Typical length in ``pclk`` cycles
+   * - register
+     - 7 to 8 (5 to 6 access cycles with ``apb_pready`` low)
+   * - map or depth table
+     - 9 to 10
+   * - any access while the core is in reset
+     - 3, with ``apb_pslverr`` high and read data 0
 
 
 Error responses
@@ -486,7 +512,9 @@ nothing:
 
 * an address that the map does not name, including the registers and windows
   of lanes at or above ``LANES``, offsets 0x4500 to 0x47FF of a lane window
-  and every address from 0x4000 + 0x1000 * LANES upwards,
+  and every address from 0x4000 + 0x1000 * LANES upwards (at three lanes
+  ``DROPS_3`` at 0x02C, ``EVENTS_3`` at 0x03C and the lane window from 0x7000
+  on),
 * an access to a map or depth table of a lane that is not idle,
 * any access while the core is in reset (section Resets).
 
@@ -509,10 +537,12 @@ Outcomes at shared resources
    * - A map or depth-table access while the lane runs or drains
      - Error response, nothing changes
    * - A write to ``WINDOW`` while an event is in the lane
-     - Each event samples ``TIME_WINDOW`` once, when its scoring starts, and
-       ``SHARE_WINDOW`` once, when its add-back starts. A write in mid-event
-       therefore applies from a later event, and which event is the first to
-       use it is free. No event uses a mix of old and new values.
+     - Each event samples ``SHARE_WINDOW`` once, when the steering unit has
+       collected its end-of-event word and takes the event in for add-back,
+       and ``TIME_WINDOW`` once, when the match unit takes the event. A write
+       in mid-event therefore applies from a later event, and which event is
+       the first to use it is free. No event uses a mix of old and new
+       values.
    * - ``CTRL`` enable set again while the lane drains
      - The lane runs again (section Lane enable, drain and idle)
 
@@ -566,8 +596,9 @@ The minimum lengths, with both clocks running, are:
 
 While the core is in reset, every APB access ends at once with
 ``apb_pslverr`` high and read data 0. The bridge sees the core's reset through
-a two-flop synchronizer, so accesses that start up to three ``pclk`` cycles
-after ``rst_n`` rises can still end this way. Later accesses complete normally.
+a two-flop synchronizer, so an access that starts up to three ``pclk`` cycles
+after ``rst_n`` rises can still end this way. At most one access after the
+reset is refused, and later accesses complete normally.
 
 The bridge starts an access on its access phase (``apb_psel`` and
 ``apb_penable`` both high). An access in the first cycle after ``presetn``
@@ -601,14 +632,17 @@ B1 stepping
 B1 is a metal-only change of A0 with two differences.
 
 Charge-sharing pairing
-   A cathode hit flagged as shared can pair with both adjacent anode strips.
-   When the loop commits pair (i, j) and cathode ``c_j`` is shared, row i is
-   removed as usual but column j is not. Column j stays a candidate only in the
-   rows k with ``adj[k][j]`` = 1, and ``c_j`` is no longer treated as shared.
-   Its next pairing removes the column. Each of the two pairings counts toward
-   the limit of four and gives its own interaction, with the same cathode
-   energy and the arithmetic of section Correction. ``SHARE_WINDOW`` sets which
-   cathodes are shared.
+   A cathode hit ``c_j`` flagged as shared pairs only with the anode hits of
+   its adjacent pair, that is the rows i with ``adj[i][j]`` = 1, and at most
+   twice. Pair (i, j) of a shared cathode is valid only when ``adj[i][j]`` is
+   1 and the time window holds. When the loop commits the first pairing of a
+   shared cathode, row i is removed as usual but column j is not, and ``c_j``
+   is no longer treated as shared. Its second pairing removes the column. If
+   no adjacent row is left a candidate, the cathode pairs only once. Each
+   pairing counts toward the limit of four and gives its own interaction, with
+   the same cathode energy and the arithmetic of section Correction. A cathode
+   that is not shared pairs as in A0. ``SHARE_WINDOW`` sets which cathodes are
+   shared.
 
 Hit-overflow status
    ``IRQ_STATUS[8]`` is set when a lane drops an anode or cathode hit because

@@ -2,13 +2,14 @@
 czt_recon plan
 ==============
 
-``czt_recon`` turns the strip hits of four CZT crystals into paired,
-depth-corrected gamma interactions in sky130hd at 104 MHz. Each crystal feeds
-its own lane. A lane calibrates its hits, adds back shared charge, pairs anode
-and cathode hits, and corrects each pairing for strip-pair gain and depth. A
-shared output stage merges the lanes into one interaction stream, and an APB
-bridge with a register file gives access to configuration, maps and status.
-The ports and registers are specified in the interface specification.
+``czt_recon`` turns the strip hits of CZT crystals into paired,
+depth-corrected gamma interactions in sky130hd at 104 MHz. It is built with
+three lanes, one for each crystal. A lane calibrates its hits, adds back shared
+charge, pairs anode and cathode hits, and corrects each pairing for strip-pair
+gain and depth. A shared output stage merges the lanes into one interaction
+stream, and an APB bridge with a register file gives access to configuration,
+maps and status. The ports and registers are specified in the interface
+specification.
 
 
 Block overview
@@ -16,107 +17,113 @@ Block overview
 
 The block is one level with the top module ``czt_recon``. Every unit below is
 its own module, and SRAMs, clock gates and synchronizers sit behind wrappers.
+The cell counts come from the synthesis of each unit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 10 14 56
+   :widths: 20 10 12 58
 
    * - Unit
      - Copies
-     - Cells (estimate)
+     - Cells
      - Function
    * - hit intake
      - one a lane
-     - 1,500
+     - 1,151
      - Accepts hits, applies the intake rules, calibrates through the
        gain-and-offset macro and writes the hit buffer
    * - steering unit
      - one a lane
-     - 2,500
-     - Reads one event from the hit buffer and performs add-back, shared
+     - 7,014
+     - Collects one event from the hit buffer and performs add-back, shared
        flags and adjacency bits
    * - match unit
      - one a lane
-     - 11,500
+     - 8,093
      - Scores and ranks the 36 pairs of an event and runs the commit loop
    * - correction unit
      - one a lane
-     - 5,500
+     - 4,258
      - Gain-map lookup, depth from the cathode-to-anode ratio, depth table
        of 64 entries of 16 bits in flip-flops
    * - output stage
      - shared
-     - 3,000, plus 1,200 a lane
-     - Credits, the staging buffer of each lane (8 words of 62 bits), round
-       robin merge, FIFO of 512 x 64 bits, two-entry output buffer
-   * - register file and APB bridge
+     - 6,618
+     - Credits, the staging buffer of each lane (8 words), round robin merge,
+       FIFO of 512 x 64 bits, two-entry output buffer
+   * - register file
      - shared
-     - 3,000
-     - APB slave in ``pclk``, the crossing into ``clk``, registers and map
-       access in ``clk``
+     - 1,553
+     - Registers, counters and map access in ``clk``
+   * - APB bridge
+     - shared
+     - 178
+     - APB slave in ``pclk`` and the crossing into ``clk``
 
-A lane therefore comes to about 22,200 cells with its staging buffer, and the
-shared part to 6,000. At four lanes that is about 95,000 cells. The staging
-buffers raise the first estimate of 90,000 by about 5%, which stays within the
-cell area that the outline assumes.
+The four lane units come to about 20,500 cells, and the synthesis of the
+whole block counts about 28,200 cells a lane. The rest of each lane
+(configuration path, SRAM wrappers and clock gates) and the difference between
+the unit runs and the whole-block run are not yet broken down.
 
 
 Lanes and sizing
 ================
 
-The parameter ``LANES`` accepts 2 to 4 and is planned at 4. After the first
-synthesis it is set to the value whose cell count comes nearest 90,000. Every
-lane bus at the ports is a packed vector of ``LANES`` slices, and the floorplan
-scripts take the number of lane stripes from ``LANES``.
+The parameter ``LANES`` accepts 2 to 4. It is set to the value whose first
+synthesis comes nearest the specification's 90,000 cells. Every lane bus at the
+ports is a packed vector of ``LANES`` slices, and the floorplan and clock
+scripts take the number of lane stripes from the netlist, so four lanes remain
+possible by parameter.
 
-The outline follows from the macro area and the cell area at 58% utilization
-and an aspect of 1.3 to 1. The macros measure 479.78 x 397.5 um (256x32,
-0.191 mm2) and 683.1 x 416.54 um (512x32, 0.285 mm2). The mean cell area is
-taken as 12 um2, taps and spare cells included.
+The first synthesis, recorded in the run record "First synthesis at two, three
+and four lanes", gave these figures at the slow corner:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 12 16 16 30
+   :widths: 10 14 14 14 10 19 19
 
    * - LANES
-     - Cells (estimate)
-     - Macros
-     - Macro area
+     - Cells
+     - Registers
+     - Clock gates
+     - SRAMs
      - Cell area
-     - Core outline (about)
+     - Macro area
    * - 2
-     - 50,400
+     - 57,132
+     - 14,129
+     - 132
      - 8
-     - 1.90 mm2
-     - 0.60 mm2
-     - 2,370 x 1,820 um
+     - 0.595 mm2
+     - 1.901 mm2
    * - 3
-     - 72,600
+     - 85,010
+     - 20,929
+     - 198
      - 11
-     - 2.57 mm2
-     - 0.87 mm2
-     - 2,780 x 2,140 um
+     - 0.887 mm2
+     - 2.567 mm2
    * - 4
-     - 94,800
+     - 113,585
+     - 27,729
+     - 264
      - 14
-     - 3.23 mm2
-     - 1.1 mm2
-     - 3,120 x 2,400 um
+     - 1.176 mm2
+     - 3.233 mm2
 
-At two lanes the outline is too narrow for four macro columns in one row, so
-the FIFO macros then sit side by side between the macro rows. The outline is
-recomputed from the measured cell area and fixed at RTL freeze.
+Three lanes come nearest 90,000 (6% under), and four lanes are 26% over, so
+the block is built with ``LANES`` = 3 and 11 macros. The clock gates are two a
+lane plus one for each of the 64 depth-table entries of a lane.
 
 
 Pipeline and throughput
 =======================
 
-Each lane closes one event every 16 cycles at 104 MHz, so four lanes give
-26 million events a second. With four interactions an event, that is one
-output word in every cycle. The intake therefore takes one hit a cycle and the
-steering unit reads one hit a cycle, both with no idle cycle between events,
-and the merge, the FIFO and the output buffer each move one word in every
-cycle.
+Each lane closes one event every 16 cycles at 104 MHz, which is 6.5 million
+events a second for each lane and 19.5 million at three lanes. With four
+interactions an event, the output stage moves 12 words in every 16 cycles. At
+four lanes it would move one word in every cycle, so every stage keeps the rate
+of 16 cycles an event with no idle cycle between events.
 
 .. list-table:: Cycles each stage spends on a 16-hit event
    :header-rows: 1
@@ -131,50 +138,67 @@ cycle.
    * - hit buffer
      - 16
      - One write on port 0 and one read on port 1 in each cycle
-   * - steering unit
+   * - steering, collection
      - 16
-     - Reads one hit a cycle. Add-back takes 3 further cycles on a second set
-       of event registers while the next event is read.
-   * - match unit
-     - 3 and up to 5
-     - Taking, scoring and ranking one event (3) overlaps the loop on the
-       previous event (loading and four pairings)
+     - One buffer word a cycle into the collection bank
+   * - steering, work bank
+     - 15
+     - Add-back for 14 cycles, then the handoff, with the next event moving in
+       at the same edge
+   * - match, ranking
+     - 14
+     - Taking the event (1), scoring (6), comparing (6), handover to the
+       loop (1)
+   * - match, loop
+     - 5
+     - Four pairings and one cycle to load the next event
    * - correction unit
      - 4
      - One pairing a cycle, pipelined
    * - output stage
-     - 16
-     - One word a cycle, shared by four lanes of four words each
+     - 12
+     - One word a cycle, three lanes of four words each
 
-The intake and the steering unit set the rate at one event in 16 cycles. The
-output stage runs at 100% at this load, so a stage that loses one cycle per
-event or per lane switch would miss the rate. The workload run of the
-testbench prints ``FIGURE cycles_per_event N``, measured at ``out_data``
-against the specification's limit of 16.
+The workload run of the testbench (``+test=workload +case=workload``) measures
+the rate at ``out_data`` and prints ``FIGURE cycles_per_event`` for the slowest
+lane. It measured 16.000 cycles an event, against the specification's limit
+of 16.
+
+The steering unit hands every event to the match unit at the same age, 14
+cycles after the event enters its work bank, whatever the event holds. The lanes
+then deliver their words at a fixed rhythm, and the output stage never idles
+while words wait. With an age that followed the number of adjacent anode pairs,
+four lanes lost 3 output cycles in 960 and measured 16.078 cycles an event.
+The worst case, nine adjacent anode pairs, fits the fixed age, and an assertion
+in the steering unit checks it in every run.
 
 
 Schedule from the end of an event
 ---------------------------------
 
 Cycle 0 is the cycle in which the port accepts the end-of-event hit. Work
-listed in a cycle is registered at the end of that cycle. Cycles 1 to 15 are
-the plan's and are to be confirmed against the RTL.
+listed in a cycle is registered at the end of that cycle. With one lane
+active, ``out_ready`` high and the end-of-event hit kept, the first interaction
+is valid at ``out_data`` in cycle 47, and the further interactions of the event
+follow in consecutive cycles. The latency run of the testbench
+(``+test=latency +case=random``) measured exactly 47 cycles on each of its 24
+events.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 74
+   :widths: 12 14 74
 
    * - Cycle
      - Unit
      - Work
    * - 0
      - port
-     - ``hit_valid`` and ``hit_ready`` are high, and the port register takes
+     - ``hit_valid`` and ``hit_ready`` are high, and the input register takes
        the hit
    * - 1
      - intake
-     - The gain-and-offset address ``{side, strip}`` reaches the macro. The
-       keep or drop decision is made from the event's side counts.
+     - The keep or drop decision is made from the event's side counts. The
+       gain-and-offset address ``{side, strip}`` reaches the macro.
    * - 2
      - intake
      - The macro drives the word after the falling edge, and the wrapper
@@ -185,142 +209,182 @@ the plan's and are to be confirmed against the RTL.
        the gain
    * - 4
      - intake
-     - The two products are added and shifted right by 14, the offset is
-       added, and the result is clamped to 0 to 4095
+     - The products are added and shifted, the offset is added, and the
+       result is clamped into the write register
    * - 5
      - hit buffer
-     - Port 0 writes the calibrated hit
+     - Port 0 writes the calibrated hit, at the fifth edge after acceptance
    * - 6
      - steering
-     - Port 1 takes the read address of that word, at the first edge after the
-       write
+     - Port 1 takes the read address of that word, at the first edge after
+       the write
    * - 7
      - steering
      - The macro drives the word, and the wrapper captures it
    * - 8
      - steering
-     - The hit enters the event registers and the channel sums, which
-       completes the event
+     - The word closes the event in the collection bank, and the event moves
+       into the work bank with ``SHARE_WINDOW``
    * - 9
      - steering
-     - Add-back step 2 (steering sums onto the anodes)
-   * - 10
+     - Steering channel sums are added onto the anodes
+   * - 10 to 12
      - steering
-     - Add-back step 3 (neighbours), giving the final energies
-   * - 11
+     - Neighbour sums, two source slots a cycle, give the final energies
+   * - 13 to 22
      - steering
-     - Add-back step 4 (shared flags, adjacency bits), and the event is
-       offered to the match unit
-   * - 12
+     - Shared flags and adjacency bits, one adjacent anode pair a cycle, then
+       a wait for the fixed age
+   * - 23
+     - steering
+     - The event reaches the fixed age of 14 and is handed on. The match unit
+       takes it with ``TIME_WINDOW``.
+   * - 24 to 29
      - match
-     - The match unit takes the event
-   * - 13
+     - Six scoring units, one for each cathode column, score one anode row a
+       cycle while the anode records rotate
+   * - 30 to 35
      - match
-     - 36 scores and time-window checks
-   * - 14
+     - Three banks of 36 comparators compare the held scores with a rotating
+       copy, and six steps give all 630 orderings into the precedence matrix
+   * - 36
      - match
-     - 630 score comparisons give the precedence matrix, and the event moves
-       into the loop
-   * - 15
+     - The ranked event moves into the loop
+   * - 37
      - match
-     - The loop picks the first pairing into the pair registers
-   * - 16
+     - The loop picks the first candidate, retires its row and column and
+       loads the pair registers
+   * - 38
      - match
-     - ``pair_valid`` is high. This is commit cycle C of the next table.
-   * - 25
+     - ``pair_valid`` is high. This is cycle C of the next table, in which the
+       correction unit starts.
+   * - 39 to 43
+     - correction
+     - C + 1 to C + 5 of the next table
+   * - 44
      - output
-     - The first interaction is valid at ``out_data`` (C + 9)
+     - ``word_valid`` is high (C + 6), and the word enters the staging buffer
+   * - 45
+     - output
+     - The merge grants the lane, moves the word and returns the credit
+   * - 46
+     - output
+     - With the FIFO and the output buffer empty, the word passes the FIFO by
+       into the output register
+   * - 47
+     - output
+     - ``out_valid`` is high with the word at ``out_data``
 
-The hits between the port and the hit buffer write (cycles 0 to 5) need room
-in the buffer, so ``hit_ready`` falls early enough to leave it.
+A dropped hit that carries the end of an event is written to the hit buffer as
+a marker word with side 3, so the steering unit sees every event boundary in
+the buffer.
+
+The match unit takes a new event every 14 cycles and needs 15 cycles from
+taking an event to its first ``pair_valid``. Each further pairing follows one
+cycle later.
 
 
 Schedule from a commit to the output
 ------------------------------------
 
-The specification allows at most 10 cycles from the commit to ``out_data``,
-6 in the correction unit and 4 in the output stage. A one-cycle 16 x 16
-multiply leaves under 1 ns of slack at the slow corner, which the scan mux and
-the clock skew use up, so each multiply takes two cycles. The correction unit
-then has no spare cycle, and the schedule keeps its spare cycle in the output
-stage.
+The specification allows at most 10 cycles from a commit to ``out_data``, 6 in
+the correction unit and 4 in the output stage. A commit is the cycle C in which
+``pair_valid`` is high and the credit is taken. The loop's pick is made one
+cycle earlier and registered in the pair registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 74
+   :widths: 12 16 72
 
    * - Cycle
      - Unit
      - Work
    * - C
-     - match
-     - The pair registers hold the pairing. The gain-map address
-       ``{x, y[4:1]}`` reaches the macro. The divider checks for
-       E(c) >= E(a), which covers E(a) = 0, and forms quotient bits 5 and 4.
+     - correction
+     - The gain-map address ``{x, y[4:1]}`` reaches the macro. Division steps
+       1 and 2. A clamp flag selects index 63 when E(c) >= E(a), which covers
+       E(a) = 0.
    * - C + 1
      - correction
-     - The macro drives the gain-map word, and the wrapper captures it. The
-       divider forms quotient bits 3 and 2.
+     - The macro drives the gain-map word, and the wrapper captures it.
+       Division steps 3 and 4.
    * - C + 2
      - correction
-     - G is selected by y[0], and the low and the high six bits of E(a) are
-       each multiplied by G. The divider forms quotient bits 1 and 0.
+     - y[0] selects the half that holds G. E(a)[5:0] x G and E(a)[11:6] x G
+       are formed. Division steps 5 and 6 give the depth index.
    * - C + 3
      - correction
-     - The two products are added and shifted right by 14. The depth (63 at
-       the ratio limit) selects D from the depth table.
+     - ``(high + (low >> 6)) >> 8`` gives M1 = (E(a) x G) >> 14. The depth
+       index selects D in the depth table (a 64-to-1 mux).
    * - C + 4
      - correction
-     - The low and the high seven bits of that result are each multiplied
-       by D
+     - M1[6:0] x D and M1[13:7] x D are formed
    * - C + 5
      - correction
-     - The two products are added and shifted right by 14, and the word is
-       assembled
+     - ``(high + (low >> 7)) >> 7`` gives the corrected energy, and the word
+       register loads
    * - C + 6
      - output
      - ``word_valid`` is high, and the word enters the lane's staging buffer
    * - C + 7
      - output
-     - The merge grants the lane and moves the word, which returns the credit
+     - The merge moves the word into the merge register and returns the
+       credit
    * - C + 8
      - output
-     - With the FIFO and the output buffer empty, the word passes the FIFO by
-       into the output register
+     - The word passes the empty FIFO by into the output register
    * - C + 9
      - output
-     - ``out_valid`` is high with the word at ``out_data``, one cycle inside
-       the bound
+     - ``out_valid`` is high with the word at ``out_data``
 
-The testbench measures the latency from the end of an event at the ports, in a
-directed run with one lane active. An assertion in the RTL checks the part from
-the commit to the output.
+The path therefore takes 9 cycles against the 10 allowed, 6 in the correction
+unit and 3 in the output stage. A one-cycle 16 x 16 multiply leaves under 1 ns
+of slack at the slow corner, so each multiply takes two cycles, and the
+correction unit has no whole spare cycle. Its spare time lies inside the
+stages. The spare cycle of the budget lies in the output stage.
+
+After backpressure, a word that the merge moves in cycle M goes through the
+FIFO. It is written at the end of M + 1, read one edge later, held in the read
+register in M + 3 and in the output register in M + 4.
+
+Two assertions in the RTL check the parts of this path in every bench run:
+
+* The correction unit checks that every word had its pairing exactly six
+  cycles earlier.
+* The output stage checks that a word which enters an empty output stage is
+  at ``out_data`` three cycles later.
 
 
 Credits
 -------
 
-By the schedule above, a credit taken in cycle C returns to the lane at the end
-of cycle C + 7, so the loop can use it again eight cycles after it was taken.
-At the rated load a lane commits four pairings in four cycles every 16 cycles,
-so with the merge free at most four credits are out. If all four lanes commit
-in the same cycles, the merge needs 16 cycles for their 16 words, and a lane
-still has two or three words waiting when its next event commits. Fewer than
-eight credits are then out, so 8 credits a lane never stop the loop at the
-rated load. They stop it only when the merge stops, which happens when the FIFO
-of 512 words is full because ``out_ready`` is low.
+Each lane has 8 credits and a staging buffer of 8 words. The loop takes a
+credit at commit, and the merge returns it when it moves the word out of the
+staging buffer, at the end of C + 7 when the merge is free. The match unit
+registers ``pair_valid``, so a commit decided in one cycle reaches the output
+stage in the next. ``credit_ok`` therefore holds back one credit whenever it
+was high in the previous cycle. A lane can still commit its eight credits back
+to back.
+
+At the rated load a lane commits four pairings every 16 cycles. With the merge
+free, each credit is back before the lane's next event commits, so at most
+four are out. If every lane commits in the same cycles, the merge needs 12
+cycles for their 12 words (16 at four lanes), and a lane can still have words
+waiting when its next event commits. Fewer than eight credits are then out, so
+the credits stop the loop only when the merge stops, which happens when the
+FIFO of 512 words is full because ``out_ready`` is low.
 
 
 Memories
 ========
 
-All 14 macros are the kit's 1rw1r SRAMs. Port 0 is read-write and port 1
+All 11 macros are the kit's 1rw1r SRAMs. Port 0 is read-write and port 1
 read-only. The unused port 1 of a macro is tied off (``csb1`` high, ``clk1``
 and ``addr1`` low).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 28 8 23 23
+   :widths: 18 28 10 22 22
 
    * - Role
      - Macro
@@ -329,17 +393,17 @@ and ``addr1`` low).
      - Port 1
    * - gain and offset
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - one a lane
+     - 3, one a lane
      - Configuration write and readback, lookup while the lane runs
      - tied off
    * - hit buffer
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - one a lane
+     - 3, one a lane
      - Intake writes
      - Steering unit reads
    * - strip-pair gain map
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
-     - one a lane
+     - 3, one a lane
      - Configuration write and readback, lookup while the lane runs
      - tied off
    * - output FIFO
@@ -359,10 +423,10 @@ it, because a read of the address written at the same edge returns undefined
 data. The hit buffer and the FIFO keep to this rule, and each wrapper asserts
 it in simulation.
 
-The kit's views of these macros are typical-only abstract models. Every timing
-figure through a macro in this plan is therefore an estimate. The views also
-set a 0.04 ns slew limit on the address and mask pins, which no standard cell
-meets.
+The kit's views of these macros are typical-only abstract models. Every figure
+in this plan that passes through a macro (timing, clock arrival at a macro pin
+and SRAM power) is therefore an estimate. The views also set a 0.04 ns slew
+limit on the address and mask pins, which no standard cell meets.
 
 
 Clocks, resets and modes
@@ -394,15 +458,19 @@ acknowledge is seen low, so an old acknowledge never completes a new access.
 The core's reset state reaches ``pclk`` through a two-flop chain that ``rst_n``
 clears asynchronously.
 
+On the core side a register access is acknowledged 2 ``clk`` cycles after the
+synchronized request. A map access takes 3 cycles to issue and 4 more until
+``cfg_done``. The longest core access is about 11 ``clk`` cycles plus 2 to 3
+cycles in each synchronizer.
+
 The minimum reset lengths in the interface specification (section Resets)
 follow from these paths:
 
 * ``rst_n`` must hold until the bridge has seen the core in reset and
   withdrawn any open request, which takes three to four ``pclk`` cycles
   (80 ns). The 200 ns length is ten ``pclk`` cycles.
-* ``presetn`` must cover the longest core access (a map access of up to 8
-  ``clk`` cycles, plus the request's synchronizer), the acknowledge's return to
-  low and both synchronizers. This comes to about 250 ns, and the 400 ns length
+* ``presetn`` must cover the longest core access, the acknowledge's return to
+  low and both synchronizers. This comes to about 320 ns, and the 400 ns length
   is 20 ``pclk`` cycles.
 
 The modes, and what each reset does at the ports, are given in the interface
@@ -417,7 +485,7 @@ after global placement. Chain 0 holds the ``pclk`` flops and chains 1 to 15
 the ``clk`` flops, so no chain crosses a domain and no lockup latch is needed.
 No chain ends on the first stage of a synchronizer. The flow's own constraints
 leave ``scan_en`` free, so the shift paths get hold repair. In ``func`` the
-scan data ports carry no budget, and their paths are set false because
+scan ports carry the shift budget, and their paths are set false because
 ``scan_en`` is 0 there.
 
 Clock gates are the kit's ``sdlclkp`` cells behind a wrapper, with the test
@@ -428,8 +496,11 @@ enable driven by ``scan_en``. Each lane has two gates:
   configuration path and readback registers and the depth table, enabled while
   the lane runs or a configuration access to it is open.
 
-The second gate lets you load the maps of an idle lane. The output stage, the
-register file and the bridge run on ungated clocks.
+Behind the configuration gate, each of the 64 depth-table entries has a gate
+of its own, which replaces a hold mux on each of its 16 flops. At three lanes
+the block holds 198 clock gates. The configuration gate lets you load the maps
+of an idle lane. The output stage, the register file and the bridge run on
+ungated clocks.
 
 
 Floorplan
@@ -439,56 +510,104 @@ Outline
 -------
 
 Utilization counts standard cells, taps and spare cells included, together with
-the macros, over the core area. At four lanes the macros take 3.23 mm2
-(eight of 0.191 mm2 and six of 0.285 mm2) and the cells about 1.1 mm2, so
-58% utilization gives a core of about 7.5 mm2. An aspect of 1.3 to 1 (width to
-height) then gives about 3,120 x 2,400 um.
+the macros, over the core area. The floorplan script measures the netlist, with
+every flop counted at the area of its scan twin, and sizes the core for 58%
+utilization at an aspect of 1.3 to 1. Tap cells take 1.64% of every row outside
+the macros, so the core area is::
 
-The die adds a margin of 20 um on every side for pin access, so the die is
-about 3,160 x 2,440 um. The margin lets each pin's wire reach its routing layer
-before the first row, and it carries the strap ends that form the supply pins.
+   core = (cells + spares + macros x (1 - 0.0164)) / (0.58 - 0.0164)
+
+.. list-table:: Outline of the three-lane netlist
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - standard cells at scan-flop area
+     - 1,019,762 um2
+   * - spare cells (four clusters)
+     - 1,221 um2
+   * - macros (six 256x32, five 512x32)
+     - 2,566,968 um2
+   * - core area
+     - 6.292 mm2
+   * - core, rounded to rows and sites
+     - 2859.36 x 2200.48 um
+   * - aspect
+     - 1.30
+   * - starting utilization, taps included
+     - 58.0%
+
+The die adds a margin of about 10 um on every side (22 sites and 4 rows) for
+pin access and the strap ends that form the supply pins, so the die is
+2879.60 x 2222.24 um.
+
+The script recomputes the outline from the measured cells on every run, so it
+follows the RTL until RTL freeze. At RTL freeze the outline is fixed and joins
+the sign-off targets.
 
 Placement
 ---------
 
 ::
 
-   north: APB, irq, clk, rst_n, pclk, presetn, test pins
-   +------------------------------------------------------------+
-   | [G0][H0]        match 0        bridge       [ M0 ]          |
-   |   band of lanes 0 and 1: intake, steering, correction        |
-   | [G1][H1]        match 1                     [ M1 ][ F0 ]  o  |
-   | [G2][H2]        match 2                     [ M2 ][ F1 ]  o  |
-   |   band of lanes 2 and 3: intake, steering, correction        |
-   | [G3][H3]        match 3                     [ M3 ]           |
-   +------------------------------------------------------------+
-   west: hit ports, lane 0 at the top          east: out ports (o)
+   north: APB, irq, clk at the centre, pclk, resets, test and scan pins
+   +------------------------------------------------------------------+
+   |   [ G0 ][ H0 ]             register file          [   M0   ]    |
+   |   logic band of lane 0                                           |
+   |                                                   [ FIFO hi ]    |
+   |   [ G1 ][ H1 ][   M1   ]                          [         ]    |
+   |   logic band of lane 1                             output     o  |
+   |   logic band of lane 2                            [ FIFO lo ]    |
+   |   [ G2 ][ H2 ]                                    [   M2   ]    |
+   +------------------------------------------------------------------+
+   west: hit pins beside each band, lane 0 at the top   east: out pins (o)
 
-G is the gain-and-offset macro, H the hit buffer, M the gain map and F the two
-FIFO halves. Each lane is a horizontal stripe in the order of its data flow,
-from the hit pins at the west to the output stage at the east. Lanes are
-mirrored in pairs, so the macro rows lie along the north edge, in the middle
-and along the south edge, and lanes 0 and 1 (2 and 3) share the logic band
-between their rows. G and H sit next to the intake, M next to the correction
-unit, and each match unit in the macro-free centre of its stripe. The FIFO
-macros sit at the east between lanes 1 and 2, with the output register
-between them and the east pins. The bridge and the register file sit at the
-north centre in a gap of the north macro row, and reach the lanes over a
-pipelined configuration bus.
+G is the gain-and-offset macro, H the hit buffer and M the gain map. Each lane
+is a horizontal stripe of a third of the core height (733.5 um), lane 0 at the
+north, and its data flows from the hit pins at the west to the output stage at
+the east. Each lane's three macros form one row along the top of its stripe,
+except for the last lane, whose row lies along the south edge facing north.
+Every row turns its port 0 edge to the lane's logic band, so lanes 1 and 2
+share one band of 570 um between their rows.
 
-The sizes fit as follows:
+.. list-table:: Stripes in die coordinates (um)
+   :header-rows: 1
+   :widths: 16 28 28 28
 
-* Across the height, four macro rows of at most 416.5 um and three channels of
-  60 um (one at each core edge and one between the two middle rows) take
-  1,846 um. That leaves 277 um for each of the two logic bands.
-* The middle rows are the widest. Two 256x32 and two 512x32 macros with four
-  channels of 60 um take 2,566 um, which leaves about 550 um in the centre for
-  the match units of lanes 1 and 2.
-* The north and south rows leave about 1,300 um in the centre, for the match
-  units of lanes 0 and 3 and the bridge.
-* The west edge carries 34 pins a lane (136 at four lanes) over 2,400 um, the
-  east edge 66 and the north edge 124 over 3,120 um, so no edge is short of
-  pin positions.
+   * - Lane
+     - Stripe
+     - Macro row
+     - Logic band
+   * - 0
+     - 1477.9 to 2211.4
+     - 1730.2 to 2146.7
+     - 1477.9 to 1730.2
+   * - 1
+     - 744.4 to 1477.9
+     - 1060.9 to 1477.4
+     - 744.4 to 1060.9
+   * - 2
+     - 10.9 to 744.4
+     - 72.5 to 490.7
+     - 490.7 to 744.4
+
+The gain-and-offset macros and the hit buffers form two columns at the west,
+beside the intake. The FIFO macros stack at the east centre with a gap of
+150 um between them for the output register, next to the interaction pins.
+The gain maps of lanes 0 and 2 take the east column above and below the FIFO
+stack. The row of lane 1 meets the FIFO stack, so its gain map moves next to
+its hit buffer, which leaves the ground west of the FIFO stack to the output
+stage and the correction unit of lane 1. Every macro's top edge lies 0.8 um
+above a multiple of 6.9 um.
+
+Global placement keeps each lane's cells inside a region of its stripe. The
+regions leave room for the shared units: a channel of 30 um between stripes,
+an output zone 250 um wide west of the FIFO stack, and a zone 200 um wide at
+the north centre for the register file. Cells that carry no lane in their names
+take the lane of the nearest named cell. The placement script releases the
+regions after global placement, so that repair and clock buffers are legalized
+next to their nets. Within its stripe, global placement arranges the units.
 
 Macro edges and channels
 ------------------------
@@ -502,18 +621,41 @@ Their pin sides, which the scripts read from the kit's LEF files, are:
   the south edge.
 
 Every macro edge with pins in use, tied-off pins included, faces a channel of
-at least 60 um. With pins on all four edges, no macro lies against the core
-edge, and the hit buffer and FIFO macros have access on every side. A
-horizontal channel of 60 um holds 88 met3 tracks along its length, and a
-vertical one 130 met2 and 65 met4 tracks. That is enough for the widest pin
-group of one edge (74 pins on the south edge of a 256x32) and the routes that
-pass it. A macro edge without pins would lie flush with the core edge or
-at least 14 um from it, since a narrower row gets no tap cell.
+at least 60 um, so no macro lies against the core edge. The macro rows of
+lanes 0 and 2 keep 60 um from the north and south core edges, and the west and
+east columns 60 um from the west and east core edges. A horizontal channel of
+60 um holds 88 met3 tracks along its length, and a vertical one 130 met2 and
+65 met4 tracks. That is enough for the widest pin group of one edge (74 pins
+in use on the south edge of a 256x32) and the routes that pass it.
 
-Macros are oriented so that the pins of each port in use face the logic that
-uses them. Channels carry soft placement blockages, except for the rows kept
-for the buffers that the read-data pins need close by, since their load limit
-is 27.6 fF.
+Macros are oriented so that the edge with the most pins in use faces the logic
+that uses them. Every gap of 100 um or less between two macros, or between a
+macro and the core edge, carries a soft placement blockage (18 in all). Four
+rows along each edge that carries read data stay open for the capture
+registers and the buffers that the read-data pins need close by, since their
+load limit is 27.6 fF.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Edge
+     - Pins
+     - Placement
+   * - west
+     - 102
+     - 34 a lane, beside the lane's logic band, lane 0 at the north
+   * - east
+     - 66
+     - In the gap between the FIFO macros, facing the output register
+   * - north
+     - 124
+     - Between the hit buffers and the east column. ``clk`` lies on the
+       die's centre line, where the clock trunk starts, and ``pclk`` 20 um
+       west of it.
 
 
 Power grid
@@ -525,64 +667,111 @@ cannot cross the block. The supply pins of the block are the ends of its
 straps at the die edges, met5 at the west and east and met4 at the north and
 south.
 
-The straps are sized for a static drop of 3% (54 mV at 1.80 V). The power is
-estimated as follows:
+The power grid script estimates the supply current from the netlist after the
+floorplan and sizes the met5 straps for 60% of the static drop limit of 3%
+(54 mV at 1.80 V). The rest is left to met4, the vias and the met1 rails. The
+figures below are those of the first three-lane layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 30 20 50
 
    * - Load
      - Power
      - Basis
-   * - 14 SRAMs
-     - 248 mW
-     - 6 mW each on top of their own Liberty power of up to 11.7 mW each
+   * - 11 SRAMs
+     - 92.8 mW
+     - Liberty power of the typical views plus 6 mW each (estimate)
    * - standard cells
-     - 100 mW
-     - About 1 uW a cell at 104 MHz (estimate)
+     - 373.1 mW
+     - Fast-corner power without wires or clock tree, doubled
    * - total
-     - 350 mW
-     - 195 mA at 1.80 V
+     - 465.9 mW
+     - 259 mA at 1.80 V
 
-The met5 straps, fed at both ends, carry the load across the width. A strap of
-one net at a pitch p carries the current of a band p high, drawn evenly along
-its length L, and its drop at the middle is ``I * R / 8``. With met5 at
-0.0285 ohm per square, straps 4.0 um wide at a pitch of 100 um for each net
-give:
+The met5 straps are fed at both ends and carry the current of a band one pitch
+high, drawn along their length, so the drop at the middle is ``I x R / 8``. The
+pitch of 125.8 um for each net puts three straps of each net over the supply
+pins of every SRAM. The width then follows from the densest horizontal band,
+the one through a row of SRAMs.
 
-* a current of 195 mA x 100 / 2,400 = 8.1 mA in each strap,
-* a resistance of 0.0285 x 3,120 / 4.0 = 22.2 ohm for each strap,
-* a drop of 8.1 mA x 22.2 ohm / 8 = 22.5 mV at the middle.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
 
-That is 42% of the limit. The rest covers the met4 straps, the vias, the met1
-rails and an uneven load. Most of the SRAM power lies in the west and east
-macro columns near the feeds, so the even load of this estimate is the
-harder case at the centre.
+   * - Layer
+     - Width
+     - Pitch
+     - Estimated drop
+   * - met5, horizontal
+     - 7.7 um
+     - 125.8 um
+     - 32.3 mV
+   * - met4, vertical
+     - 1.2 um
+     - 50 um
+     - 0.29 mV, 7.2% of the met4 tracks
+   * - met1 rails
+     - 0.48 um
+     - row pitch
+     - 0.01 mV
 
-The met4 straps are 1.6 um wide at a pitch of 100 um for each net. They stop at
-the macros and tie the met1 rails to met5. A met4 strap carries the current of
-a 100 x 100 um tile (0.26 mA) over at most 50 um, so its drop stays near
-0.1 mV, and the met1 rails between two straps drop about 0.02 mV. The met4
-straps take about 5% of the met4 tracks, which leaves the rest to signals.
-Each SRAM's met4 supply pins (along its west and east edges) join the met5
-straps that cross it, four of each net for every macro.
+The met4 pitch is set by the narrowest channel (60 um), so that each channel
+between macros holds a strap of each net. Each SRAM's met4 supply ring joins
+the met5 straps that cross it. The strap width is recomputed with the current
+on every run, so it changes with the netlist, and the SRAM share of the
+current is an estimate.
 
 
 Clock structure
 ===============
 
-``clk`` enters at the north centre. A trunk runs south through the middle of
-the die, and a branch runs west and east along each lane stripe. Each lane's
-two clock gates sit at the root of its branch, so that each drives its own
-subtree along the stripe. The registers at the hit and interaction ports lie
-within the sign-off window of the mean clock arrival. Each SRAM clock pin is
-balanced with the register in its wrapper that captures its read data, since
-both hang on the same gated clock.
+``clk`` enters on met2 at the north centre. A root buffer (``clkbuf_16``) sits
+under the pin, and one branch buffer of the same size sits at the centre of the
+clock sinks of each lane stripe. Every sink of the root net, which includes the
+clock gates, the ungated registers of the shared units and the macro clock pins
+on the ungated clock, moves to the branch of its stripe. The tree builder then
+buffers the trunk and each branch, and balances the branches and the gated
+nets behind them as one tree. Leaf clusters stay within 100 um and drive at
+most 24 pins, so that each stripe gets its own leaves.
+
+The tree of the first three-lane layout, after routing, measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Slow corner
+     - Fast corner
+   * - ``clk`` insertion delay, 20,867 registers
+     - 4.90 to 5.52 ns
+     - 1.78 to 1.97 ns
+   * - ``clk`` tree levels
+     - 11 to 15
+     - 11 to 15
+   * - port registers from the mean arrival
+     - -0.14 to +0.22 ns
+     - -0.05 to +0.06 ns
+   * - SRAM clock pins from the registers' mean (estimate)
+     - -0.26 to +0.23 ns
+     - -0.11 to +0.06 ns
+   * - ``pclk`` insertion delay, 90 registers
+     - 1.54 to 1.60 ns
+     - 0.56 to 0.58 ns
+
+The insertion delay of about 5 ns at the slow corner comes from the lane
+gates. Each lane's datapath gate drives about 6,500 registers, so the subtree
+behind it is deep, and the tree builder balances every other sink to the same
+delay. The port budgets count from the mean clock arrival at the registers, so
+the delay itself costs no port budget. It costs setup slack only through
+on-chip variation on the part of the tree that launch and capture do not
+share. The port registers lie within the sign-off window of 0.3 ns around the
+mean.
 
 ``pclk`` drives only the bridge and the crossing at the north centre, so it
-needs a small local tree. In ``shift`` both clocks run at 40 ns and every
-clock gate is held open by ``scan_en``.
+needs a small tree of four levels. In ``shift`` both clocks run at 40 ns and
+every clock gate is held open by ``scan_en``.
 
 
 Port budgets
@@ -624,9 +813,10 @@ and the 0.3 ns setup uncertainty.
      - 30.7 ns
      - Wire across the die in ``shift``
 
-The clock tree's insertion delay adds to every output path and helps every
-input path, so the port registers sit close to their pins and within the
-sign-off skew window.
+The budgets count from the mean clock arrival at the registers, so a port
+register that is early or late against that mean loses the difference. The
+port registers therefore sit close to their pins and within the sign-off skew
+window.
 
 
 SRAM half-cycle budget
@@ -676,7 +866,8 @@ Loop budget
 The commit loop picks the best-ranked candidate, then removes its row and
 column, in one cycle, because each pairing constrains the next. Ranking is
 done in earlier stages and stored as a precedence matrix, so the loop holds
-only the candidate mask, a 36-way priority pick and the retire update.
+only the candidate mask, a second copy of the matrix, a check of 35 inputs for
+each pair, the one-hot pick and the retire update.
 
 .. list-table::
    :header-rows: 1
@@ -703,8 +894,7 @@ One added gate at ss costs 0.36 to 0.53 ns (``and2b_1``), and a metal-only
 change can neither resize nor buffer, so the retire path of A0 keeps 0.7 ns of
 setup slack for the gate and the detour of its wires. Each candidate bit fans
 out to the pick terms of all 36 pairs. This fan-out and the loop's fan-in
-compete with the macro channels for met2 to met4 tracks, which is why the match
-units sit in the macro-free centre of their stripes.
+compete with the macro channels for met2 to met4 tracks.
 
 
 Correction budget
@@ -723,8 +913,8 @@ balanced as in the schedule from a commit to the output:
   addition of the first multiply,
 * the gain-map read uses the SRAM half-cycle budget.
 
-The trial placement's slow-corner paths through the correction unit will give
-the measured figures.
+The slow-corner paths through the correction unit are not yet recorded in a
+run.
 
 
 IR drop
@@ -734,8 +924,8 @@ The block is one level, so it has the whole 3% of each rail. Sign-off feeds
 the grid at the strap ends on the die edges (``power.sources``), not over every
 strap, because the chip's grid can reach the block only there. The power
 includes the 6 mW added to each SRAM. By the estimate in section Power grid,
-met5 takes under half of the limit. The measured figure will come from the
-first whole sign-off.
+met5 takes 60% of the limit and the rest of the grid under 1%. The measured
+figure will come from the first whole sign-off.
 
 
 One level
@@ -744,13 +934,13 @@ One level
 The block is built and signed off as one level, not as hardened lanes with a
 top:
 
-* About 95,000 cells and 14 macros fit one sign-off run.
+* 85,010 cells and 11 macros fit one sign-off run.
 * The metal-only respin then needs one database, one equivalence proof and one
   layer comparison.
 * The IR-drop limit need not be shared out between levels, and no port budgets
   have to be set between lanes and top.
-* The FIFO macros and the lane macros interleave in the middle rows, which a
-  lane block would fence apart.
+* The FIFO macros and the gain maps share the east column, and lanes 1 and 2
+  share one logic band, which lane blocks would fence apart.
 
 
 Metal-only B1 provisions
@@ -761,16 +951,11 @@ Every layer through li1 must stay identical to A0, so A0 carries what B1
 needs:
 
 * The shared flag of each cathode and the adjacency bits ``adj[i][j]`` are
-  registered in the loop's event registers and kept, unused.
+  registered in the match unit's event registers, unused in A0, and must
+  survive synthesis (see Open points below).
 * The loop stops only on an empty candidate mask or after four pairings. Its
-  per-column and per-row picks survive synthesis as the named nets
-  ``col_pick[j]`` and ``row_pick[i]``.
-* The loop is shaped so that B1 can keep a column open only in its adjacent
-  rows. The retire of column j is a kept net of its own (``col_retire[j]``),
-  and each candidate of that column is removed by ``col_pick[j]`` where
-  ``adj[k][j]`` is 0 and by ``col_retire[j]`` where it is 1. In A0
-  ``col_retire[j]`` equals ``col_pick[j]``.
-  B1 gates it with the shared flag and clears the flag at the first pairing.
+  per-column and per-row picks are the named nets ``col_pick[j]`` and
+  ``row_pick[i]``, which synthesis keeps.
 * Each lane sends two registered pulses for dropped hits to the register file,
   ``drop_strip`` for anode and cathode hits over six and ``drop_other`` for
   the rest. Both are counted in A0, and the B1 status is set from
@@ -779,42 +964,76 @@ needs:
   ``IRQ_STATUS`` and ``IRQ_MASK``, which have live bits in A0, so their address
   decode exists. The interrupt output, its mask register and a live source
   (the reserved-side hit) exist in A0.
-* Clusters of spare cells (scan flops, NAND, NOR, inverters, muxes, AND-OR
-  gates and antenna diodes) are placed after global placement next to each
-  lane's commit loop and next to the status and interrupt logic, with their
-  inputs tied. Spare flops are reset scan flops (``sdfrtp``), clocked from
-  their local leaf and stitched into a chain in A0 with D tied, so B1 changes
-  neither the clock tree nor the chain order. Spare cells count toward the
-  utilization.
+* A cluster of spare cells is placed after global placement next to each
+  lane's commit loop and one next to the status and interrupt logic, four in
+  all, with their inputs tied. Each holds 4 reset scan flops (``sdfrtp``),
+  6 NAND2, 6 NOR2, 4 inverters, 4 MUX2, 4 AOI21, 4 OAI21, 2 AND2, 2 OR2 and
+  4 antenna diodes. Spare flops are clocked from their local leaf and stitched
+  into a chain in A0 with D tied, so B1 changes neither the clock tree nor the
+  chain order. Spare cells count toward the utilization.
 * B1 wires that break an antenna rule are mended with the spare diodes or by a
   move to a higher metal, never with new cells.
+
+Pairing change
+--------------
+
+The pairing change adopted for B1 lets a shared cathode pair only with the
+anode hits of its adjacent pair, at most twice:
+
+1. At scoring, the validity of pair (i, j) is gated with
+   ``!shared[j] | adj[i][j]``, so a shared cathode keeps only its adjacent
+   rows.
+2. ``col_retire[j] = col_pick[j] & !shared[j]`` replaces ``col_pick[j]`` in the
+   retire gates of column j, so the first pairing of a shared cathode retires
+   its row but not its column.
+3. The loop's copy of the shared flag is cleared at the column's first
+   pairing, so the column retires at its second.
+
+The change adds no flop.
+
+Gate counts
+-----------
 
 The specification's bound of 30 gates for each change is read for each copy
 of the changed logic, so for the pairing change it applies per lane.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 10 22 22
+   :widths: 24 26 10 20 20
 
    * - Change
-     - Planned per copy
+     - Estimate per copy
      - Copies
-     - Planned total
+     - Estimate in total
      - Measured
    * - charge-sharing pairing
-     - 12 gates, no new flop
-     - one a lane
-     - 48 gates at four lanes
-     - to be measured
+     - 18 to 30 gates, no new flop
+     - 3, one a lane
+     - 54 to 90 gates
+     - not yet measured
    * - hit-overflow status
      - 10 gates, 2 flops
      - one
      - 10 gates, 2 flops
-     - to be measured
+     - not yet measured
 
-The measured counts per lane and in total come from the B1 trial, in which the
-B1 patch to the RTL is synthesized and its cells counted before RTL freeze,
-and from a trial ECO on the first routed A0 database. Each change is then a
-script on the routed A0 database, proved equivalent to the changed RTL and
-signed off at the same targets. A comparison of the merged polygons of every
-layer through li1 must show zero differences.
+A lane's spare cluster holds 32 logic gates and 4 flops, so the pairing change
+fits it only if its gate types match the cluster's mix. The measured counts
+come from the B1 trial, in which the B1 patch to the RTL is synthesized and its
+cells counted before RTL freeze, and from a trial ECO on the first routed A0
+database. Each change is then a script on the routed A0 database, proved
+equivalent to the changed RTL and signed off at the same targets. A comparison
+of the merged polygons of every layer through li1 must show zero differences.
+
+Open points
+-----------
+
+* Synthesis removes registers that nothing reads. The loop's adjacency
+  registers survive only through an explicit keep in the synthesis script, and
+  the shared-flag registers, which all three steps of the pairing change read,
+  are removed from the current netlists. Keeping every register that B1 reads
+  is open.
+* The loop's last-of-event flag looks for a candidate left outside the picked
+  column. Under the pairing change a shared column stays open after its first
+  pairing, so the flag has to use ``col_retire[j]`` in place of
+  ``col_pick[j]``. This is not yet in the gate estimate.
