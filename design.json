@@ -70,7 +70,7 @@
       "+test=full_rate +case=heavy",
       "+test=disable +case=heavy +seed=3",
       "+test=registers +case=ties",
-      "+test=directed +case=ties,limits,addback,depth",
+      "+test=directed +case=ties,limits,addback,depth,neighbours,window",
       "+test=latency +case=random",
       "+test=reset_core +case=random +seed=5",
       "+test=reset_apb +case=random +seed=6",

@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-LANES = 4
+LANES = 3
 
 ANODE = 0
 CATHODE = 1

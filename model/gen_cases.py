@@ -52,6 +52,7 @@ def gain_offset_word(gain, offset):
 
 
 IDENTITY = gain_offset_word(model.UNITY_GAIN, 0)
+UNITY_PAIR_GAIN = model.UNITY_GAIN << 16 | model.UNITY_GAIN
 
 
 # Settings helpers
@@ -74,15 +75,25 @@ def fill_random_depth(case):
                                      for _ in range(model.DEPTH_ENTRIES)]
 
 
-def directed(case, events):
-    fill_gain_offset(case, lambda: IDENTITY)
-    fill_random_depth(case)
-    fill_pair_gain(case, 0x3000, 0x5000)
-
+def rotate_events(case, events):
     # Rotate the event list by lane so the lanes differ in timing
     for lane in range(LANES):
         for event in events[lane:] + events[:lane]:
             case.hits[lane] += close_event(event)
+
+
+def directed(case, events):
+    fill_gain_offset(case, lambda: IDENTITY)
+    fill_random_depth(case)
+    fill_pair_gain(case, 0x3000, 0x5000)
+    rotate_events(case, events)
+
+
+def unity_maps(case):
+    # Unity gains and depth table, so that every interaction carries E(a) as its energy
+    fill_gain_offset(case, lambda: IDENTITY)
+    for lane_settings in case.settings.lanes:
+        lane_settings.pair_gain = [UNITY_PAIR_GAIN] * model.PAIR_GAIN_WORDS
 
 
 # Paired events
@@ -262,6 +273,7 @@ def build_addback(case):
          anode(13, 1000), anode(16, 1000), cathode(2, 1150), cathode(25, 1000)],
         [steering(0, 4000)] * 8 + [anode(1, 3500), cathode(6, 4095)],
         [anode(20, 4000), anode(21, 4000), cathode(5, 4095), cathode(9, 4095)],
+        [anode(3, 4095), anode(25, 4095), cathode(14, 4000), cathode(15, 4000)],
         [anode(8, 400), anode(8, 240), anode(9, 1000), cathode(8, 500), cathode(9, 1100)],
         [steering(7, 500), anode(0, 100), cathode(0, 100)],
     ])
@@ -281,6 +293,112 @@ def build_depth(case):
         lane_settings.depth_table[model.DEPTH_MAX] = 0xFFFF
 
 
+# Neighbour add-back in every pair of slots
+
+NEIGHBOUR_REPEATS = 5
+SPREAD_STRIPS = [0, 6, 12, 18, 24, 30]
+FAR_SCORE = 900
+
+
+def neighbour_event(rng, tested_side, first, second):
+    # Six hits of the tested side on four neighbouring strips at most, with the hits in slots
+    # first and second on neighbouring strips. The other side sits on strips two or more apart
+    # and mirrors the energies after add-back, near for four shown slots (first and second among
+    # them) and far for two hidden ones. Each slot has its own time, so only pairs of equal slot
+    # lie in the time window.
+    base = rng.randrange(1, 28)
+    strips = [base + rng.randrange(4) for _ in range(6)]
+    strips[second] = strips[first] + rng.choice([-1, 1])
+    energies = [rng.randint(64, 2400) for _ in range(6)]
+    base_time = rng.randrange(4096)
+    times = [(base_time + 40 * slot) % 4096 for slot in range(6)]
+    others = [slot for slot in range(6) if slot not in (first, second)]
+    shown = {first, second, *rng.sample(others, 2)}
+
+    tested = [model.KeptHit(strip, energy, time) for strip, energy, time in zip(strips, energies, times)]
+    final = model.neighbour_add_back(tested, energies)
+    mirror = []
+    for slot in range(6):
+        if slot in shown:
+            energy = final[slot] + rng.randint(-20, 20)
+        else:
+            energy = final[slot] + FAR_SCORE if final[slot] < 2048 else final[slot] - FAR_SCORE
+        mirror.append(min(4095, max(0, energy)))
+    other_strips = rng.sample(SPREAD_STRIPS, 6)
+    other_side = CATHODE if tested_side == ANODE else ANODE
+
+    words = []
+    for slot in range(6):
+        words.append(encode_hit(tested_side, strips[slot], energies[slot], times[slot]))
+        words.append(encode_hit(other_side, other_strips[slot], mirror[slot], times[slot]))
+    return words, strips, shown
+
+
+def build_neighbours(case):
+    rng = case.rng
+    unity_maps(case)
+    events = []
+    covered = {}
+    for side in (ANODE, CATHODE):
+        for first in range(6):
+            for second in range(first + 1, 6):
+                for _ in range(NEIGHBOUR_REPEATS):
+                    words, strips, shown = neighbour_event(rng, side, first, second)
+                    events.append(words)
+                    for receiver in shown:
+                        for source in range(6):
+                            key = (side, receiver, source, abs(strips[receiver] - strips[source]) == 1)
+                            covered[key] = covered.get(key, 0) + 1
+    for side in (ANODE, CATHODE):
+        for receiver in range(6):
+            for source in range(6):
+                for adjacent in (False, True):
+                    assert source == receiver or covered.get((side, receiver, source, adjacent), 0) >= 5, \
+                        f"slot pair {receiver} {source} of side {side} not covered"
+    rng.shuffle(events)
+    rotate_events(case, events)
+
+
+# Time window edges in every slot
+
+WINDOW_EDGE_WINDOW = 37
+FAR_TIME = 2048
+
+
+def window_event(rng, tested_side, slot, distance, variant):
+    # One hit of the other side and six of the tested side, of which only the one in the tested
+    # slot lies near the other hit in time
+    if variant == "wrap":
+        tested_time = rng.choice([rng.randint(4090, 4095), rng.randint(0, 5)])
+    else:
+        tested_time = rng.randrange(4096) & ~2 | (2 if variant == "bit_set" else 0)
+    other_time = (tested_time + distance) % 4096
+    energy = rng.randint(200, 3000)
+    tested_strips = rng.sample(SPREAD_STRIPS, 6)
+    other_side = CATHODE if tested_side == ANODE else ANODE
+
+    words = [encode_hit(other_side, rng.randrange(32), energy, other_time)]
+    for position in range(6):
+        time = tested_time if position == slot else (tested_time + FAR_TIME) % 4096
+        words.append(encode_hit(tested_side, tested_strips[position], energy + rng.randint(-30, 30), time))
+    return words
+
+
+def build_window(case):
+    rng = case.rng
+    unity_maps(case)
+    case.settings.time_window = WINDOW_EDGE_WINDOW
+    events = []
+    for side in (CATHODE, ANODE):
+        for slot in range(6):
+            for offset in range(-2, 3):
+                for sign in (1, -1):
+                    for variant in ("bit_clear", "bit_set", "wrap"):
+                        distance = sign * (WINDOW_EDGE_WINDOW + offset)
+                        events.append(window_event(rng, side, slot, distance, variant))
+    rotate_events(case, events)
+
+
 CASES = {
     "workload": build_workload,
     "random": build_random,
@@ -289,6 +407,8 @@ CASES = {
     "limits": build_limits,
     "addback": build_addback,
     "depth": build_depth,
+    "neighbours": build_neighbours,
+    "window": build_window,
 }
 
 

@@ -92,3 +92,9 @@ reason = "the layout swaps every flop for its scan flop and stitches the chains 
 [power]
 sources.VPWR = [["met5", 1.00, 2495.43]]
 sources.VGND = [["met5", 1.00, 2432.53]]
+
+# coverage
+[[coverage.exclude]]
+module = "czt_lane"
+text = ["default: cfg_rdata <= '0;"]
+reason = "the register file decodes only targets 0 to 2 (gain and offset, depth table, gain map), so target 3 never reaches a lane"

@@ -3,8 +3,8 @@ module czt_recon_tb;
 
   import czt_tb_pkg::*;
 
-  localparam int LANES = 4;
-  localparam int MAX_HITS = 16384;
+  localparam int LANES = 3;
+  localparam int MAX_HITS = 73728;
   localparam int MAX_EVENTS = 4096;
   localparam int MAX_WORDS = 16384;
   localparam int MAX_CONFIG = 8192;
@@ -16,6 +16,8 @@ module czt_recon_tb;
   localparam real RST_N_MIN_NS = 200.0;
   localparam real PRESETN_MIN_NS = 400.0;
   localparam int CORE_RESET_SEEN_PCLK = 3;
+  localparam int FIFO_WORDS = 512;
+  localparam int STAGE_WORDS = 8;
 
   // Register map
   localparam logic [15:0] ID = 16'h0000;
@@ -45,6 +47,7 @@ module czt_recon_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  logic test_mode = 1'b0;
 
   // Ports
   logic [LANES-1:0] hit_valid;
@@ -69,7 +72,7 @@ module czt_recon_tb;
     .rst_n       (rst_n),
     .pclk        (pclk),
     .presetn     (presetn),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_en     (1'b0),
     .scan_in     (16'h0000),
     .scan_out    (scan_out),
@@ -174,15 +177,21 @@ module czt_recon_tb;
   longint last_out_cycle = 0;
 
   // Addresses that must end with PSLVERR
-  logic [15:0] unmapped_addresses [15] = '{
-    16'h0018, 16'h001C, 16'h0040, 16'h0100, 16'h0FFC, 16'h3FFC,
-    16'h4500, 16'h4600, 16'h47FC, 16'h7500, 16'h8000, 16'h8400, 16'h8800, 16'hC000, 16'hFFFC
+  logic [15:0] unmapped_addresses [16] = '{
+    16'h0018, 16'h001C, 16'h002C, 16'h003C, 16'h0040, 16'h0100, 16'h0FFC, 16'h3FFC,
+    16'h4500, 16'h4600, 16'h47FC, 16'h8000, 16'h8400, 16'h8800, 16'hC000, 16'hFFFC
   };
 
-  // Word indices that exercise every address bit
-  function automatic bit sampled_word(int index);
-    return index == 0 || index == 255 || index == 511 || index == 63 || (index & (index - 1)) == 0;
+  // Map words of a lane that the map phase loads: every word of lane 0, and in the other lanes
+  // every seventh word and each address bit, with every depth entry
+  function automatic bit map_word_used(int lane, int index);
+    return lane == 0 || index % 7 == 0 || (index & (index - 1)) == 0 || index == 255 || index == 511;
   endfunction
+
+  // Offsets in a lane window that absent lanes must refuse
+  logic [15:0] absent_lane_offsets [8] = '{
+    16'h0000, 16'h01FC, 16'h03FC, 16'h0400, 16'h04FC, 16'h0800, 16'h0BFC, 16'h0FFC
+  };
 
   // Base address of the map or table that holds an address
   function automatic logic [15:0] map_target(logic [15:0] address);
@@ -254,6 +263,14 @@ module czt_recon_tb;
     end
   endtask
 
+  function automatic string lane_values(int values [LANES]);
+    string text;
+    text = "";
+    foreach (values[lane])
+      text = {text, $sformatf(" %0d", values[lane])};
+    return text;
+  endfunction
+
   function automatic int hit_count_of(int lane, int index);
     return int'(event_words[lane*MAX_EVENTS+index][31:16]);
   endfunction
@@ -316,10 +333,8 @@ module czt_recon_tb;
     $readmemh({folder, "/counts.hex"}, count_words);
 
     reset_accounting();
-    $display("case %s: %0d config writes; events %0d %0d %0d %0d; hits %0d %0d %0d %0d; words %0d %0d %0d %0d",
-             name, config_count, event_total[0], event_total[1], event_total[2], event_total[3],
-             hit_total[0], hit_total[1], hit_total[2], hit_total[3],
-             word_total[0], word_total[1], word_total[2], word_total[3]);
+    $display("case %s: %0d config writes; events%s; hits%s; words%s", name, config_count, lane_values(event_total),
+             lane_values(hit_total), lane_values(word_total));
   endtask
 
   // Repeat the case's events until each lane has min_events. This is sound because an event's words follow
@@ -355,8 +370,7 @@ module czt_recon_tb;
       count_words[lane] = count_words[lane] * 32'(copies);
       count_words[LANES+lane] = {16'(count_words[LANES+lane][31:16] * copies), 16'(count_words[LANES+lane][15:0] * copies)};
     end
-    $display("case %s fed repeatedly: events %0d %0d %0d %0d", case_name, event_total[0], event_total[1], event_total[2],
-             event_total[3]);
+    $display("case %s fed repeatedly: events%s", case_name, lane_values(event_total));
   endtask
 
   // Whether the end-of-event hit of an event is kept by the intake rules
@@ -418,6 +432,19 @@ module czt_recon_tb;
     int index;
     for (int h = 0; h < hits; h++)
       hit_words[lane*MAX_HITS+hit_total[lane]+h] = {h == hits - 1, 2'd3, 5'(h), 12'(100 + h), 12'(h)};
+    index = event_total[lane];
+    event_words[lane*MAX_EVENTS+index] = {16'(hits), 16'd0};
+    hit_total[lane] += hits;
+    event_total[lane]++;
+    hit_start[lane*(MAX_EVENTS+1)+event_total[lane]] = hit_total[lane];
+    word_start[lane*(MAX_EVENTS+1)+event_total[lane]] = word_total[lane];
+  endtask
+
+  // Append an event of hits of one side on rising strips, which gives no interaction
+  task automatic add_side_event(input int lane, input int side, input int hits);
+    int index;
+    for (int h = 0; h < hits; h++)
+      hit_words[lane*MAX_HITS+hit_total[lane]+h] = {h == hits - 1, 2'(side), 5'(h), 12'(h * 7), 12'(h)};
     index = event_total[lane];
     event_words[lane*MAX_EVENTS+index] = {16'(hits), 16'd0};
     hit_total[lane] += hits;
@@ -562,6 +589,20 @@ module czt_recon_tb;
       if (apb_pready && $isunknown({apb_prdata, apb_pslverr}))
         fail("apb_prdata or apb_pslverr unknown while apb_pready");
     end
+  end
+
+  // Each pready answers an access phase and lasts one pclk cycle, also while rst_n is low
+  // The check samples between edges, where pready and the access phase of its cycle are stable.
+  logic pready_before = 1'b0;
+
+  always @(negedge pclk) begin
+    if (presetn && pclk_checks_on && apb_pready) begin
+      if (!(apb_psel && apb_penable))
+        fail($sformatf("apb_pready high without an access phase (psel %b penable %b)", apb_psel, apb_penable));
+      if (pready_before)
+        fail("apb_pready high for a second pclk cycle");
+    end
+    pready_before = presetn && apb_pready;
   end
 
   // Watchdog
@@ -854,7 +895,12 @@ module czt_recon_tb;
         fail($sformatf("lane %0d: counts.hex gives %0d events, the hits close %0d",
                        lane, count_words[lane], events_since_reset[lane]));
     end
-    $display("counts checked: EVENTS %0d %0d %0d %0d", count_words[0], count_words[1], count_words[2], count_words[3]);
+    begin
+      int closed [LANES];
+      foreach (closed[lane])
+        closed[lane] = int'(count_words[lane]);
+      $display("counts checked: EVENTS%s", lane_values(closed));
+    end
   endtask
 
   task automatic check_events_counter();
@@ -908,8 +954,12 @@ module czt_recon_tb;
       lane_ready_low[lane] = 0;
     start_feed(ALL_LANES);
     wait_all_done("workload");
-    $display("hit_ready low while a hit was offered: %0d %0d %0d %0d cycles", lane_ready_low[0], lane_ready_low[1],
-             lane_ready_low[2], lane_ready_low[3]);
+    begin
+      int low_cycles [LANES];
+      foreach (low_cycles[lane])
+        low_cycles[lane] = int'(lane_ready_low[lane]);
+      $display("hit_ready low while a hit was offered:%s cycles", lane_values(low_cycles));
+    end
     $display("%0d words left in %0d cycles from the first to the last", words_out, last_out_cycle - first_out_cycle + 1);
     check_counts();
 
@@ -984,6 +1034,18 @@ module czt_recon_tb;
     $display("hit_ready held low in %0d lane cycles of the stall", hit_ready_low_cycles);
     if (hit_ready_low_cycles == 0)
       fail("hit_ready never fell during the stall");
+
+    // the FIFO and every staging buffer fill before the intake stops
+    begin
+      int held;
+      held = 0;
+      for (int lane = 0; lane < lane_count; lane++)
+        held += word_start[lane*(MAX_EVENTS+1)+source_event[lane]] - check_word[lane];
+      $display("interactions of accepted events held at the end of the stall: %0d", held);
+      if (held < FIFO_WORDS + STAGE_WORDS * LANES)
+        fail($sformatf("the block stopped its intake holding %0d interactions, less than the FIFO and staging buffers (%0d)",
+                       held, FIFO_WORDS + STAGE_WORDS * LANES));
+    end
     ready_mode = READY_HIGH;
     wait_all_done("full rate");
     check_counts();
@@ -1072,6 +1134,7 @@ module czt_recon_tb;
     $display("disable steps %0d, map writes refused while draining %0d", steps, map_errors);
     if (steps < 4 * 20)
       fail($sformatf("only %0d disable steps; the case needs more events", steps));
+    disable_empty_lane(control);
     for (int lane = 0; lane < lane_count; lane++)
       feed_limit[lane] = MAX_EVENTS;
     ready_mode = READY_DROPS;
@@ -1079,10 +1142,103 @@ module czt_recon_tb;
     check_counts();
   endtask
 
+  // Disable an empty lane while an event starts in the cycles around the arrival of the write.
+  // A hit taken in the cycle after the disable arrives opens an event that the lane must finish,
+  // so the hits that follow it must all be taken. The write reaches the lane 9 to 11 clk cycles
+  // after its transfer starts, which the delays of 6 to 10 cycles straddle.
+  task automatic disable_empty_lane(input logic [31:0] control);
+    int steps;
+    int started;
+    steps = 0;
+    started = 0;
+    for (int lane = 0; lane < lane_count; lane++)
+      feed_limit[lane] = source_event[lane];
+    $display("phase disable of an empty lane with an event starting at each cycle of the write");
+    for (int step = 0; step < 20 * LANES; step++) begin
+      int lane;
+      int first_hit;
+      lane = step % LANES;
+      if (source_event[lane] + 2 >= event_total[lane])
+        break;
+
+      // drain the lane, credits included
+      while (check_event[lane] < source_event[lane] || next_hit[lane] != hit_start[lane*(MAX_EVENTS+1)+source_event[lane]])
+        @(posedge clk);
+      repeat (40) @(posedge clk);
+
+      first_hit = next_hit[lane];
+      fork_lane = lane;
+      fork_delay = 6 + (step / LANES) % 5;
+      fork_target = source_event[lane] + 1;
+      fork
+        begin
+          repeat (fork_delay) @(posedge clk);
+          feed_limit[fork_lane] = fork_target;
+        end
+      join_none
+      apb_write(CTRL, control & ~(32'd1 << lane));
+      wait_idle(32'd1 << lane);
+      if (next_hit[lane] != hit_start[lane*(MAX_EVENTS+1)+source_event[lane]])
+        fail($sformatf("lane %0d: idle inside event %0d", lane, source_event[lane]));
+      if (check_word[lane] != word_start[lane*(MAX_EVENTS+1)+source_event[lane]])
+        fail($sformatf("lane %0d idle with %0d words of accepted events not out", lane,
+                       word_start[lane*(MAX_EVENTS+1)+source_event[lane]] - check_word[lane]));
+      if (next_hit[lane] != first_hit)
+        started++;
+      apb_write(CTRL, control);
+      while (source_event[lane] < fork_target)
+        @(posedge clk);
+      steps++;
+    end
+    $display("empty-lane disable steps %0d, event taken before the disable in %0d", steps, started);
+    if (started == 0 || started == steps)
+      fail("the event start never crossed the disable");
+  endtask
+
+  // Read back every map word and depth entry written by the map phase
+  task automatic check_maps();
+    int map_words;
+    map_words = 0;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      for (int w = 0; w < 256; w++)
+        if (map_word_used(lane, w)) begin
+          apb_check(GAIN + 16'(lane_window(lane)) + 16'(4 * w), map_pattern(lane, 0, w));
+          map_words++;
+        end
+      for (int d = 0; d < 64; d++) begin
+        apb_check(DEPTH + 16'(lane_window(lane)) + 16'(4 * d), map_pattern(lane, 1, d) & 32'hFFFF);
+        map_words++;
+      end
+      for (int w = 0; w < 512; w++)
+        if (map_word_used(lane, w)) begin
+          apb_check(PAIRMAP + 16'(lane_window(lane)) + 16'(4 * w), map_pattern(lane, 2, w));
+          map_words++;
+        end
+    end
+    $display("maps read back: %0d words", map_words);
+  endtask
+
+  // Read one word of a lane window written by the map phase; gaps in the window must refuse
+  task automatic check_map_word(input int lane, input logic [15:0] offset);
+    logic [15:0] address;
+    address = 16'h4000 + 16'(lane_window(lane)) + offset;
+    if (offset < 16'h0400 && !map_word_used(lane, int'(offset[9:2])))
+      return;
+    if (offset >= 16'h0800 && !map_word_used(lane, int'(offset[10:2])))
+      return;
+    if (offset < 16'h0400)
+      apb_check(address, map_pattern(lane, 0, int'(offset[9:2])));
+    else if (offset < 16'h0500)
+      apb_check(address, map_pattern(lane, 1, int'(offset[7:2])) & 32'hFFFF);
+    else if (offset < 16'h0800)
+      apb_expect_error(1'b0, address, 32'h0);
+    else
+      apb_check(address, map_pattern(lane, 2, int'(offset[10:2])));
+  endtask
+
   // Register map, map load and readback, PSLVERR cases
   task automatic run_registers();
     logic [31:0] data;
-    int map_words;
     $display("phase reset values");
     apb_check(ID, ID_VALUE);
     apb_check(CTRL, 32'h0);
@@ -1127,37 +1283,45 @@ module czt_recon_tb;
     end
     apb_check(ID, ID_VALUE);
 
-    $display("phase map load and readback: every word of lane 0, each address bit of the other lanes");
+    $display("phase map load and readback: every depth entry, every map word of lane 0, a sample of the others");
     for (int lane = 0; lane < lane_count; lane++) begin
       for (int w = 0; w < 256; w++)
-        if (lane == 0 || sampled_word(w))
+        if (map_word_used(lane, w))
           apb_write(GAIN + 16'(lane_window(lane)) + 16'(4 * w), map_pattern(lane, 0, w));
       for (int d = 0; d < 64; d++)
-        if (lane == 0 || sampled_word(d))
-          apb_write(DEPTH + 16'(lane_window(lane)) + 16'(4 * d), map_pattern(lane, 1, d));
+        apb_write(DEPTH + 16'(lane_window(lane)) + 16'(4 * d), map_pattern(lane, 1, d));
       for (int w = 0; w < 512; w++)
-        if (lane == 0 || sampled_word(w))
+        if (map_word_used(lane, w))
           apb_write(PAIRMAP + 16'(lane_window(lane)) + 16'(4 * w), map_pattern(lane, 2, w));
     end
-    map_words = 0;
-    for (int lane = 0; lane < lane_count; lane++) begin
-      for (int w = 0; w < 256; w++)
-        if (lane == 0 || sampled_word(w)) begin
-          apb_check(GAIN + 16'(lane_window(lane)) + 16'(4 * w), map_pattern(lane, 0, w));
-          map_words++;
-        end
-      for (int d = 0; d < 64; d++)
-        if (lane == 0 || sampled_word(d)) begin
-          apb_check(DEPTH + 16'(lane_window(lane)) + 16'(4 * d), map_pattern(lane, 1, d) & 32'hFFFF);
-          map_words++;
-        end
-      for (int w = 0; w < 512; w++)
-        if (lane == 0 || sampled_word(w)) begin
-          apb_check(PAIRMAP + 16'(lane_window(lane)) + 16'(4 * w), map_pattern(lane, 2, w));
-          map_words++;
-        end
+    check_maps();
+
+    $display("phase absent lane: the window of lane %0d and every address above it", LANES);
+    for (int bit_index = 2; bit_index < 12; bit_index++) begin
+      logic [15:0] address;
+      address = 16'h4000 + 16'(lane_window(LANES)) + (16'd1 << bit_index);
+      apb_expect_error(1'b1, address, 32'hFFFF_FFFF);
+      apb_expect_error(1'b0, address, 32'h0);
     end
-    $display("maps read back: %0d words", map_words);
+    foreach (absent_lane_offsets[i]) begin
+      for (int lane = LANES; lane < 12; lane++) begin
+        logic [15:0] address;
+        address = 16'h4000 + 16'(lane_window(lane)) + absent_lane_offsets[i];
+        apb_expect_error(1'b1, address, ~map_pattern(0, 0, i));
+        apb_expect_error(1'b0, address, 32'h0);
+      end
+    end
+    apb_check(CTRL, 32'h0);
+    apb_check(WINDOW, 32'h0123_0456);
+    apb_check(IRQ_MASK, 32'h0);
+
+    // the same offsets in the present lanes keep their words
+    for (int lane = 0; lane < lane_count; lane++) begin
+      for (int bit_index = 2; bit_index < 12; bit_index++)
+        check_map_word(lane, 16'd1 << bit_index);
+      foreach (absent_lane_offsets[i])
+        check_map_word(lane, absent_lane_offsets[i]);
+    end
 
     $display("phase traffic with map accesses to running lanes");
     load_case(case_list);
@@ -1401,6 +1565,33 @@ module czt_recon_tb;
     logic [31:0] window_value;
     logic [31:0] control;
 
+    // test_mode passes both resets straight through; both resets are asserted before it falls
+    $display("phase test_mode: resets released with the synchronizers bypassed");
+    assert_core_reset();
+    presetn = 1'b0;
+    #(PRESETN_MIN_NS);
+    test_mode = 1'b1;
+    pclk_edge_offset();
+    presetn = 1'b1;
+    clk_edge_offset();
+    rst_n = 1'b1;
+    wait_core_ready();
+    apb_write(WINDOW, 32'h0055_0066);
+    apb_check(WINDOW, 32'h0055_0066);
+    apb_check(STATUS, ALL_LANES);
+    clk_edge_offset();
+    assert_core_reset();
+    presetn = 1'b0;
+    #(PRESETN_MIN_NS);
+    test_mode = 1'b0;
+    #(PCLK_PERIOD_NS);
+    pclk_edge_offset();
+    presetn = 1'b1;
+    clk_edge_offset();
+    rst_n = 1'b1;
+    wait_core_ready();
+    apb_check(WINDOW, WINDOW_RESET);
+
     // rst_n at each clk cycle of a WINDOW write
     for (int step = 0; step < 30; step++) begin
       logic [31:0] read_data;
@@ -1431,8 +1622,8 @@ module czt_recon_tb;
         fail($sformatf("access after rst_n: PSLVERR %b data %h", error, read_data));
       check_core_answers(reset_assert_ns + RST_N_MIN_NS);
       apb_read(WINDOW, seen);
-      if (seen !== WINDOW_RESET && seen !== 32'h0123_0456)
-        fail($sformatf("WINDOW after a write cut by rst_n: %h", seen));
+      if (seen !== WINDOW_RESET)
+        fail($sformatf("WINDOW after a write cut by rst_n: %h, expected the reset value %h", seen, WINDOW_RESET));
       apb_write(WINDOW, WINDOW_RESET);
     end
 
@@ -1528,10 +1719,10 @@ module czt_recon_tb;
     $display("phase write-1-to-clear");
     apb_write(IRQ_MASK, ALL_LANES);
     apb_write(IRQ_STATUS, 32'h0000_0005);
-    apb_check(IRQ_STATUS, 32'h0000_000A);
+    apb_check(IRQ_STATUS, ALL_LANES & ~32'h0000_0005);
     repeat (8) @(posedge pclk);
     if (irq !== 1'b1)
-      fail("irq low with two lanes still set");
+      fail("irq low with a lane still set");
     apb_write(IRQ_STATUS, 32'hFFFF_FFFF);
     apb_check(IRQ_STATUS, 32'h0);
     repeat (8) @(posedge pclk);
@@ -1587,6 +1778,28 @@ module czt_recon_tb;
     for (int lane = 0; lane < lane_count; lane++)
       apb_check(DROPS + 16'(4 * lane), {16'(hit_total[lane] - accepted_before[lane]), 16'h0});
     check_events_counter();
+
+    // more than 65535 drops of each kind: anode hits over six, reserved-side hits, steering hits
+    // over eight
+    $display("phase drop counters saturate");
+    for (int lane = 0; lane < lane_count; lane++) begin
+      int side;
+      int kept;
+      side = lane % 3 == 0 ? 0 : lane % 3 == 1 ? 3 : 2;
+      kept = side == 0 ? 6 : side == 2 ? 8 : 0;
+      apb_write(DROPS + 16'(4 * lane), 32'h0);
+      for (int e = 0; e < 4; e++)
+        add_side_event(lane, side, kept + 16400);
+      feed_limit[lane] = MAX_EVENTS;
+    end
+    wait_all_done("saturation");
+    for (int lane = 0; lane < lane_count; lane++)
+      apb_check(DROPS + 16'(4 * lane), lane % 3 == 0 ? 32'h0000_FFFF : 32'hFFFF_0000);
+    check_events_counter();
+    for (int lane = 0; lane < lane_count; lane++) begin
+      apb_write(DROPS + 16'(4 * lane), 32'h0);
+      apb_check(DROPS + 16'(4 * lane), 32'h0);
+    end
   endtask
 
   // Sequencer

@@ -3,11 +3,11 @@
 #
 # tb/run.sh                 every run listed in design.json
 # tb/run.sh +test=latency   one run with these plusargs
-# RTL_FILES replaces the design's file list of design.json.
+# RTL_FILES replaces the design's file list of design.json, BUILD_DIR the build folder.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BUILD_DIR:-build/bench}
 period_ns=9.615
 
 # design files
