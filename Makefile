@@ -28,7 +28,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/czt_recon.v
 
-.PHONY: views synth equiv bench sim model early checks signoff ci clean
+.PHONY: views synth equiv bench sim model early checks route_check signoff ci clean
 
 views: $(MACRO_LIBS) $(MACRO_LEFS)
 
@@ -85,12 +85,21 @@ signoff: gds
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/czt_recon
 
+# Judge the routed layout: unconstrained endpoints, exceptions that match nothing, illegal
+# macros, unconnected supplies, unrouted nets, router violations and negative slack
+ROUTE_CHECKS := constrained,exceptions,sdc,macros,grid,routing,antenna,slack
+
+route_check: route
+	signoff run $(SIGNOFF_CONFIG) --only $(ROUTE_CHECKS) --out $(BUILD)/signoff_route
+
 # continuous integration
 ci:
-	$(MAKE) checks CHECKS=lock,design,bench
+	$(MAKE) checks CHECKS=lock,design,bench,mutants,coverage
 	$(MAKE) route
-	$(MAKE) equiv
+	$(MAKE) layout_check
 	$(MAKE) early
+	$(MAKE) route_check
+	$(MAKE) equiv
 
 clean:
 	rm -rf $(BUILD)/*

@@ -63,7 +63,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
   set branch_x [expr {round($x_sum / [llength $members])}]
   set branch_y [expr {round($y_sum / [llength $members])}]
-  set branch [odb::dbInst_create $block $trunk_master clock_branch_lane$lane]
+  set branch [odb::dbInst_create $block $trunk_master clock_branch_buffer_lane$lane]
   $branch setLocation $branch_x $branch_y
   $branch setPlacementStatus PLACED
   [$branch findITerm A] connect $trunk_net

@@ -194,6 +194,36 @@ for {set chain 1} {$chain < $chain_count} {incr chain} {
   lappend chains [lrange $ordered $first $last]
 }
 
+# Remove a net that drives nothing, with every driver that then drives nothing
+# Synthesis tied each scan output low, and that tie must go once the chain drives the port, or the
+# written netlist holds a second net of the port's name.
+proc remove_unloaded_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { return }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach driver [lsort -unique $drivers] {
+    set inputs {}
+    set driving 0
+    foreach iterm [$driver getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} { continue }
+      if {[$iterm isInputSignal]} {
+        lappend inputs [$iterm getNet]
+      } else {
+        set driving 1
+      }
+    }
+    if {$driving} { continue }
+    odb::dbInst_destroy $driver
+    foreach input [lsort -unique $inputs] {
+      remove_unloaded_net $input
+    }
+  }
+}
+
 # Stitch each chain from its scan input to its scan output
 # A chain that would end on a synchronizer's first stage swaps its last two flops.
 set chain 0
@@ -220,8 +250,10 @@ foreach flops $chains {
     set previous [$output getNet]
   }
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
+  remove_unloaded_net $tied_net
   puts "place: chain $chain has [llength $flops] flops, ends on $last"
   incr chain
 }
