@@ -89,13 +89,13 @@ signoff: gds
 # macros, unconnected supplies, unrouted nets, router violations and negative slack
 ROUTE_CHECKS := constrained,exceptions,sdc,macros,grid,routing,antenna,slack
 
-route_check: route
+route_check: eco
 	signoff run $(SIGNOFF_CONFIG) --only $(ROUTE_CHECKS) --out $(BUILD)/signoff_route
 
 # continuous integration
 ci:
 	$(MAKE) checks CHECKS=lock,design,bench,mutants,coverage
-	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) layout_check
 	$(MAKE) early
 	$(MAKE) route_check

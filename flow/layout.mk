@@ -7,7 +7,8 @@ LAYOUT_CONSTRAINTS ?= $(wildcard constraints/*.sdc constraints/*.tcl)
 LAYOUT_VIEWS ?= build/views
 LAYOUT_VIEW_FILES ?= $(wildcard $(LAYOUT_VIEWS)/*.lib $(LAYOUT_VIEWS)/*.lef)
 LAYOUT_PLACED_DEF := $(LAYOUT_DIR)/3_place.def
-LAYOUT_FINAL_NETLIST := $(LAYOUT_DIR)/5_route.v
+LAYOUT_ROUTED_NETLIST := $(LAYOUT_DIR)/5_route.v
+LAYOUT_FINAL_NETLIST := $(LAYOUT_DIR)/6_eco.v
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
@@ -22,12 +23,13 @@ mkdir -p $(LAYOUT_DIR)/logs
 $(layout_env) $(LAYOUT_CMD) flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/logs/$(1).log
 endef
 
-.PHONY: floorplan place cts route gds layout_check layout_pictures clock_report timing_report layout_picture power_sources
+.PHONY: floorplan place cts route eco gds layout_check layout_pictures clock_report timing_report layout_picture power_sources
 
 floorplan: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/2_pdn.def
 place: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_PLACED_DEF) $(LAYOUT_DIR)/3_place.png $(LAYOUT_DIR)/3_place_congestion.rpt
 cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def $(LAYOUT_DIR)/5_route.png
+eco: $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.def $(LAYOUT_DIR)/6_eco.png
 gds: $(LAYOUT_DIR)/czt_recon.gds
 
 # Each stage reads the database of the one before
@@ -43,8 +45,12 @@ $(LAYOUT_DIR)/3_place.odb: flow/place.tcl flow/setup.tcl $(LAYOUT_DIR)/2_pdn.odb
 $(LAYOUT_DIR)/4_cts.odb: flow/cts.tcl flow/setup.tcl $(LAYOUT_DIR)/3_place.odb
 	$(call layout_stage,cts)
 
-$(LAYOUT_DIR)/5_route.odb $(LAYOUT_FINAL_NETLIST) &: flow/route.tcl flow/setup.tcl $(LAYOUT_DIR)/4_cts.odb
+$(LAYOUT_DIR)/5_route.odb $(LAYOUT_ROUTED_NETLIST) &: flow/route.tcl flow/setup.tcl $(LAYOUT_DIR)/4_cts.odb
 	$(call layout_stage,route)
+
+# Repair slew, load and timing on the extracted routes, and reroute what changed
+$(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.def $(LAYOUT_FINAL_NETLIST) &: flow/eco.tcl flow/setup.tcl $(LAYOUT_DIR)/5_route.odb
+	$(call layout_stage,eco)
 
 # Congestion at placement, from a global route that is not kept
 $(LAYOUT_DIR)/3_place_congestion.rpt: flow/congestion.tcl flow/setup.tcl $(LAYOUT_DIR)/3_place.odb
@@ -64,14 +70,14 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_VIEWS=$(LAYOUT_VIEWS) LAYOUT_STAGE=$* QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl
 
-# Small picture of the routed layout for the README, 5 um a pixel
-layout_picture: $(LAYOUT_DIR)/5_route.def flow/picture.tcl
-	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_VIEWS=$(LAYOUT_VIEWS) LAYOUT_STAGE=5_route LAYOUT_PICTURE=$(LAYOUT_DIR)/czt_recon.png \
+# Small picture of the final layout for the README, 5 um a pixel
+layout_picture: $(LAYOUT_DIR)/6_eco.def flow/picture.tcl
+	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_VIEWS=$(LAYOUT_VIEWS) LAYOUT_STAGE=6_eco LAYOUT_PICTURE=$(LAYOUT_DIR)/czt_recon.png \
 	  LAYOUT_PICTURE_RESOLUTION=5.0 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
 
-# Merge the cell and SRAM layouts into the routed DEF
-$(LAYOUT_DIR)/czt_recon.gds: $(LAYOUT_DIR)/5_route.def flow/gds.py
-	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_VIEWS=$(LAYOUT_VIEWS) $(KLAYOUT) -zz -r flow/gds.py
+# Merge the cell and SRAM layouts into the final DEF
+$(LAYOUT_DIR)/czt_recon.gds: $(LAYOUT_DIR)/6_eco.def flow/gds.py
+	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_VIEWS=$(LAYOUT_VIEWS) LAYOUT_STAGE=6_eco $(KLAYOUT) -zz -r flow/gds.py
 
 # Hold the placed design to the floorplan and scan targets
 layout_check: $(LAYOUT_PLACED_DEF) $(LAYOUT_DIR)/2_pdn.def
@@ -86,9 +92,10 @@ clock_report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
 	    2>&1 | tee $(LAYOUT_DIR)/logs/clock_report_$(CLOCK_STAGE)_$$corner.log; \
 	done
 
-# Extract the routed layout and time it, one corner a session
-timing_report: $(LAYOUT_DIR)/5_route.odb
+# Extract the final layout and time it, one corner a session
+TIMING_STAGE ?= 6_eco
+timing_report: $(LAYOUT_DIR)/$(TIMING_STAGE).odb
 	for corner in slow fast; do \
-	  $(layout_env) LAYOUT_STAGE=5_route LAYOUT_CORNER=$$corner $(LAYOUT_CMD) flow/timing_report.tcl \
-	    2>&1 | tee $(LAYOUT_DIR)/logs/timing_report_$$corner.log; \
+	  $(layout_env) LAYOUT_STAGE=$(TIMING_STAGE) LAYOUT_CORNER=$$corner $(LAYOUT_CMD) flow/timing_report.tcl \
+	    2>&1 | tee $(LAYOUT_DIR)/logs/timing_report_$(TIMING_STAGE)_$$corner.log; \
 	done

@@ -58,6 +58,12 @@ if {[info exists stage_input]} {
   link_design czt_recon
 }
 
+# Take the gate area off the antenna diode
+# The kit's cell LEF gives the diode's pin a gate area besides its diffusion area. A check that
+# reads it counts each diode as a gate, and passes long met4 nets that the sign-off check fails
+# by a few percent.
+[[[ord::get_db] findMaster ${cell_prefix}diode_2] findMTerm DIODE] createDefaultAntennaModel
+
 # Keep cells out that repair must not use
 set_dont_use [list ${cell_prefix}probe* ${cell_prefix}lpflow_* ${cell_prefix}*_0 ${cell_prefix}dlygate4sd1_1 ${cell_prefix}einv* ${cell_prefix}ebuf*]
 
