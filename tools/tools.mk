@@ -15,6 +15,8 @@ LAYOUT_CMD = $(LAYOUT) $(LAYOUT_FLAGS)
 # four-state simulation
 SIM := poppy
 SIM_CMD = $(SIM) sim --threads $(THREADS)
+SIM_CELL_FLAGS := --timescale 1ns/1ps +define+FUNCTIONAL +define+UNIT_DELAY=
+SIM_TOP := --top-module
 
 # equivalence, through the reference writer of synthesis and the checker
 EQUIV_CMD = tools/equiv.sh
