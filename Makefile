@@ -48,6 +48,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(MACRO_LIBS) desi
 LAYOUT_VIEWS := $(VIEWS)
 LAYOUT_VIEW_FILES := $(MACRO_LIBS) $(MACRO_LEFS)
 include flow/layout.mk
+include scripts/checks.mk
 
 # Prove the last netlist of the flow equal to the RTL. The routed netlist is taken if it exists,
 # else the synthesized one, so that this target never starts the layout.
@@ -81,9 +82,12 @@ early: $(SYNTH_NETLIST)
 checks:
 	signoff run $(SIGNOFF_CONFIG) --only $(CHECKS) --out $(BUILD)/signoff_only
 
+# Sign-off: the whole run of the command, then the project's own checks
 signoff: gds
+	$(MAKE) scan_sim xcheck
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/czt_recon
+	$(MAKE) layout_check scan_sim xcheck clock_report
 
 # Judge the routed layout: unconstrained endpoints, exceptions that match nothing, illegal
 # macros, unconnected supplies, unrouted nets, router violations and negative slack
@@ -99,6 +103,7 @@ ci:
 	$(MAKE) layout_check
 	$(MAKE) early
 	$(MAKE) route_check
+	$(MAKE) scan_sim xcheck
 	$(MAKE) equiv
 
 clean:
