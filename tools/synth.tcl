@@ -38,9 +38,10 @@ set clock_gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__s
 puts "keeping [llength $clock_gates] clock gates"
 set_dont_touch $clock_gates
 
-# Keep what the metal-only respin changes: the commit loop's adjacency and shared flags, which
-# nothing reads before the respin, and its row and column pick nets, which the respin taps.
-set respin_registers [get_cells -hierarchical {*u_loop.adjacent* *u_loop.cathode_shared*}]
+# Keep what the metal-only respin changes: the ranking stage's adjacency and shared flags and
+# the commit loop's shared flags, which nothing reads before the respin, and the loop's row and
+# column pick nets, which the respin taps.
+set respin_registers [get_cells -hierarchical {*u_rank.anode_adjacent_row* *u_rank.cathode_shared_column* *u_loop.cathode_shared*}]
 set respin_nets [get_nets -hierarchical {*u_loop.row_pick* *u_loop.col_pick*}]
 puts "keeping [llength $respin_registers] respin registers and [llength $respin_nets] pick nets"
 if {![llength $respin_registers] || ![llength $respin_nets]} {
