@@ -49,6 +49,7 @@ LAYOUT_VIEWS := $(VIEWS)
 LAYOUT_VIEW_FILES := $(MACRO_LIBS) $(MACRO_LEFS)
 include flow/layout.mk
 include scripts/checks.mk
+include eco/b1.mk
 
 # Prove the last netlist of the flow equal to the RTL. The routed netlist is taken if it exists,
 # else the synthesized one, so that this target never starts the layout.

@@ -57,10 +57,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 set spare_area 0.0
-foreach {cell count} $spare_cluster {
-  set master [$db findMaster $cell_prefix$cell]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  set spare_area [expr {$spare_area + ($lanes + 1) * $count * $area}]
+foreach {kind cells} $spare_clusters {
+  set copies [expr {$kind eq "status" ? 1 : $lanes}]
+  foreach {cell count} $cells {
+    set master [$db findMaster $cell_prefix$cell]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set spare_area [expr {$spare_area + $copies * $count * $area}]
+  }
 }
 
 # Size the core for the starting utilization

@@ -99,3 +99,16 @@ timing_report: $(LAYOUT_DIR)/$(TIMING_STAGE).odb
 	  $(layout_env) LAYOUT_STAGE=$(TIMING_STAGE) LAYOUT_CORNER=$$corner $(LAYOUT_CMD) flow/timing_report.tcl \
 	    2>&1 | tee $(LAYOUT_DIR)/logs/timing_report_$(TIMING_STAGE)_$$corner.log; \
 	done
+
+# Check that SRAM read data holds until its capture edge, one corner a session
+SRAM_CAPTURE_STAGE ?= 6_eco
+.PHONY: sram_capture
+sram_capture: $(LAYOUT_DIR)/$(SRAM_CAPTURE_STAGE).odb
+	mkdir -p $(LAYOUT_DIR)/logs
+	status=0; \
+	for corner in slow fast; do \
+	  rm -f $(LAYOUT_DIR)/sram_capture_$$corner.rpt; \
+	  $(layout_env) LAYOUT_STAGE=$(SRAM_CAPTURE_STAGE) LAYOUT_CORNER=$$corner $(LAYOUT_CMD) flow/sram_capture.tcl \
+	    2>&1 | tee $(LAYOUT_DIR)/logs/sram_capture_$(SRAM_CAPTURE_STAGE)_$$corner.log || status=1; \
+	done; \
+	exit $$status

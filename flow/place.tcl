@@ -59,8 +59,8 @@ proc clock_net_of {pattern} {
 # Gate inputs and flop data are tied low and flop resets high. The flops hang on the given leaf
 # clock and join a scan chain below, so that a later metal change alters neither; they stay free of
 # dont_touch, which the clock tree builder refuses.
-proc add_spare_cluster {name centre clock_net} {
-  global spare_cluster cell_prefix tie_master scan_enable
+proc add_spare_cluster {name kind centre clock_net} {
+  global spare_clusters cell_prefix tie_master scan_enable
   set db [ord::get_db]
   set block [ord::get_db_block]
   lassign $centre x y
@@ -74,7 +74,7 @@ proc add_spare_cluster {name centre clock_net} {
   [$tie findITerm HI] connect $high
   [$tie findITerm LO] connect $low
   set index 0
-  foreach {cell count} $spare_cluster {
+  foreach {cell count} [dict get $spare_clusters $kind] {
     for {set copy 0} {$copy < $count} {incr copy} {
       set inst [odb::dbInst_create $block [$db findMaster $cell_prefix$cell] ${name}_${cell}_$copy]
       $inst setLocation [expr {$x + ($index % 6) * $column_width}] [expr {$y + ($index / 6 + 1) * $row_height}]
@@ -99,7 +99,8 @@ proc add_spare_cluster {name centre clock_net} {
   puts [format "place: spare cluster %s at %.1f %.1f" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Place the spare clusters beside each lane's commit loop and the register file's status
+# Place the spare clusters beside each lane's ranking stage and commit loop, and beside the
+# register file's status
 set lanes 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {lane\\?\[?(\d+)} [$inst getName] -> lane]} {
@@ -107,14 +108,16 @@ foreach inst [$block getInsts] {
   }
 }
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set loop [format {lane\\?\[?%d\\?\]?\W.*u_match} $lane]
-  add_spare_cluster spare_lane$lane [centre_of $loop] [clock_net_of $loop]
+  set rank [format {lane\\?\[?%d\\?\]?\W.*u_match\W+u_rank\W} $lane]
+  set loop [format {lane\\?\[?%d\\?\]?\W.*u_match\W+u_loop\W} $lane]
+  add_spare_cluster spare_lane${lane}_rank rank [centre_of $rank] [clock_net_of $rank]
+  add_spare_cluster spare_lane${lane}_loop loop [centre_of $loop] [clock_net_of $loop]
 }
 set status {u_regfile\W.*(irq|status)}
 if {[centre_of $status] eq ""} {
   set status {u_regfile\W}
 }
-add_spare_cluster spare_status [centre_of $status] [clock_net_of $status]
+add_spare_cluster spare_status status [centre_of $status] [clock_net_of $status]
 
 # Sort the flops by clock domain
 # The timer follows each clock through its gates to the flops.

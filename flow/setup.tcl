@@ -10,8 +10,16 @@ set site_name unithd
 set tap_master ${cell_prefix}tapvpwrvgnd_1
 set tie_master ${cell_prefix}conb_1
 
-# Spare cluster, one beside each lane's commit loop and one beside the register file's status
-set spare_cluster {sdfrtp_1 4 nand2_1 6 nor2_1 6 inv_1 4 mux2_1 4 a21oi_1 4 o21ai_1 4 and2_1 2 or2_1 2 diode_2 4}
+# Spare clusters
+# Each lane gets one beside its ranking stage and one beside its commit loop, and the register
+# file one beside its status logic. The B1 pairing change takes six multiplexers and six NAND
+# gates at the ranking stage and six multiplexers and six AOI gates at the loop, so each lane
+# cluster holds those with room to spare; the larger multiplexers drive the long retire nets.
+set spare_clusters {
+  rank {mux2_2 8 nand2_1 8 a21oi_1 4 nor2_1 4 inv_1 4 diode_2 4}
+  loop {sdfrtp_1 4 mux2_2 8 mux2_1 4 a21oi_1 8 nand2_1 6 nor2_1 6 inv_1 4 o21ai_1 4 and2_1 2 or2_1 2 diode_2 4}
+  status {sdfrtp_1 4 nand2_1 6 nor2_1 6 inv_1 6 mux2_1 6 a21oi_1 4 o21ai_1 4 and2_1 2 or2_1 4 diode_2 4}
+}
 
 # Name the scan twin of a flop master, or nothing for other cells
 proc scan_twin {master_name} {

@@ -38,7 +38,6 @@ module czt_match (
   logic [29:0]       ranked_cathode_strip;
   logic [71:0]       ranked_cathode_energy;
   logic [5:0]        ranked_cathode_shared;
-  logic [35:0]       ranked_adjacent;
   logic              rank_busy;
   logic              loop_busy;
 
@@ -68,7 +67,6 @@ module czt_match (
     .ranked_cathode_strip  (ranked_cathode_strip),
     .ranked_cathode_energy (ranked_cathode_energy),
     .ranked_cathode_shared (ranked_cathode_shared),
-    .ranked_adjacent       (ranked_adjacent),
     .busy                  (rank_busy)
   );
 
@@ -86,7 +84,6 @@ module czt_match (
     .ranked_cathode_strip  (ranked_cathode_strip),
     .ranked_cathode_energy (ranked_cathode_energy),
     .ranked_cathode_shared (ranked_cathode_shared),
-    .ranked_adjacent       (ranked_adjacent),
     .pair_valid            (pair_valid),
     .pair_last             (pair_last),
     .pair_x                (pair_x),

@@ -13,7 +13,6 @@ module czt_match_loop (
   input  logic [29:0]       ranked_cathode_strip,
   input  logic [71:0]       ranked_cathode_energy,
   input  logic [5:0]        ranked_cathode_shared,
-  input  logic [35:0]       ranked_adjacent,
   output logic              pair_valid,
   output logic              pair_last,
   output logic [4:0]        pair_x,
@@ -41,9 +40,6 @@ module czt_match_loop (
   logic [5:0][4:0]   cathode_strip;
   logic [5:0][11:0]  cathode_energy;
   logic [5:0]        cathode_shared;
-
-  // Adjacency is held for the B1 pairing change and has no reader in A0
-  logic [35:0]       adjacent;
 
   // Pick and retire
   logic [35:0][35:0] blocker;
@@ -102,7 +98,6 @@ module czt_match_loop (
       cathode_strip <= ranked_cathode_strip;
       cathode_energy <= ranked_cathode_energy;
       cathode_shared <= ranked_cathode_shared;
-      adjacent <= ranked_adjacent;
     end
   end
 

@@ -25,7 +25,6 @@ module czt_match_rank (
   output logic [29:0]       ranked_cathode_strip,
   output logic [71:0]       ranked_cathode_energy,
   output logic [5:0]        ranked_cathode_shared,
-  output logic [35:0]       ranked_adjacent,
   output logic              busy
 );
 
@@ -219,7 +218,6 @@ module czt_match_rank (
   assign ranked_cathode_strip = cathode_strip_column;
   assign ranked_cathode_energy = cathode_energy_column;
   assign ranked_cathode_shared = cathode_shared_column;
-  assign ranked_adjacent = anode_adjacent_row;
 
   // Handshake check
   property take_after_ranking;
