@@ -5,9 +5,10 @@ design = "design.json"
 [vars]
 rev = "a0"
 layout = "build/layout"
+synthesis = "build/synth"
 
 [files]
-synth = "build/synth/czt_recon.v"
+synth = "$synthesis/czt_recon.v"
 def = "$layout/6_eco.def"
 gds = "$layout/czt_recon.gds"
 
