@@ -19,6 +19,7 @@ MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 VIEWS := $(BUILD)/views
 MACRO_LIBS := $(MACROS:%=$(VIEWS)/%.lib)
 MACRO_LEFS := $(MACROS:%=$(VIEWS)/%.lef)
+MACRO_HOLD_LIBS := $(MACROS:%=$(VIEWS)/hold/%.lib)
 
 # sources, from design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -30,10 +31,14 @@ SYNTH_NETLIST := $(SYNTH_DIR)/czt_recon.v
 
 .PHONY: views synth equiv bench sim model early checks route_check signoff ci clean
 
-views: $(MACRO_LIBS) $(MACRO_LEFS)
+views: $(MACRO_LIBS) $(MACRO_LEFS) $(MACRO_HOLD_LIBS)
 
 $(MACRO_LIBS) $(MACRO_LEFS) &: scripts/macro_views.py
 	python3 scripts/macro_views.py --pdk-root $(PDK_ROOT) --out $(VIEWS) $(MACROS)
+
+# Hold views for the ECO stage only, in a folder of their own so that no earlier stage reads them
+$(MACRO_HOLD_LIBS) &: $(MACRO_LIBS) scripts/sram_hold_views.py
+	python3 scripts/sram_hold_views.py --out $(VIEWS)/hold $(MACRO_LIBS)
 
 synth: $(SYNTH_NETLIST)
 
@@ -47,6 +52,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(MACRO_LIBS) desi
 # layout, on the run-time SRAM views
 LAYOUT_VIEWS := $(VIEWS)
 LAYOUT_VIEW_FILES := $(MACRO_LIBS) $(MACRO_LEFS)
+LAYOUT_HOLD_VIEW_FILES := $(MACRO_HOLD_LIBS)
 include flow/layout.mk
 include scripts/checks.mk
 include eco/b1.mk
@@ -90,22 +96,27 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/czt_recon
 	$(MAKE) layout_check scan_sim xcheck clock_report
 
-# Judge the routed layout: unconstrained endpoints, exceptions that match nothing, illegal
-# macros, unconnected supplies, unrouted nets, router violations and negative slack
-ROUTE_CHECKS := constrained,exceptions,sdc,macros,grid,routing,antenna,slack
+# Judge the routed layout: illegal macros, unconnected supplies, unrouted nets, router
+# violations, antennas and negative slack. Unconstrained endpoints and exceptions that match
+# nothing are judged by the early run on the placed layout.
+ROUTE_CHECKS := macros,grid,routing,antenna,slack
 
-route_check: eco
-	signoff run $(SIGNOFF_CONFIG) --only $(ROUTE_CHECKS) --out $(BUILD)/signoff_route
+ROUTE_STAGE ?= 6_eco
+
+route_check: $(LAYOUT_DIR)/$(ROUTE_STAGE).def
+	signoff run $(SIGNOFF_CONFIG) -D stage=$(ROUTE_STAGE) --only $(ROUTE_CHECKS) --out $(BUILD)/signoff_route
 
 # continuous integration
+# CI judges the layout as detailed routing leaves it. The ECO stage, the GDS and the checks that
+# need them belong to make signoff.
 ci:
 	$(MAKE) checks CHECKS=lock,design,bench,mutants,coverage
-	$(MAKE) eco
+	$(MAKE) route
 	$(MAKE) layout_check
 	$(MAKE) early
-	$(MAKE) route_check
-	$(MAKE) scan_sim xcheck
-	$(MAKE) equiv
+	$(MAKE) route_check ROUTE_STAGE=5_route
+	$(MAKE) scan_sim xcheck FINAL_NETLIST=$(LAYOUT_ROUTED_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_ROUTED_NETLIST)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -2,10 +2,24 @@
 
 set stage_input 5_route.odb
 set ::clock_tree_built 1
+
+# Read the SRAM hold views in place of the run-time copies
+# They add a zero-delay read arc at the rising edge, so that hold repair pads the paths from the
+# read-data pins to their capture registers. They must be the first SRAM Liberty of the session,
+# because a library read after the design is linked adds no arcs to its cells.
+set ::env(LAYOUT_VIEWS) [file join $::env(LAYOUT_VIEWS) hold]
 source [file join [file dirname [info script]] setup.tcl]
 set_routing_layers -signal met1-met4 -clock met1-met4
 set_placement_padding -masters $tie_master -left 1 -right 1
 set_propagated_clock [all_clocks]
+
+# Keep the rising-edge read arcs out of setup
+# The timer ignores Liberty's min_delay_flag, so the rising-edge launch is cut from setup here.
+# Setup through the read-data pins is still timed from the falling edge.
+set sram_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] \
+  -filter "direction == output"]
+set_false_path -setup -rise_from [all_clocks] -through $sram_outputs
+
 set fillers [list ${cell_prefix}decap_* ${cell_prefix}fill_*]
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 

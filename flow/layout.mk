@@ -6,6 +6,7 @@ LAYOUT_SDC ?= constraints/flow.sdc
 LAYOUT_CONSTRAINTS ?= $(wildcard constraints/*.sdc constraints/*.tcl)
 LAYOUT_VIEWS ?= build/views
 LAYOUT_VIEW_FILES ?= $(wildcard $(LAYOUT_VIEWS)/*.lib $(LAYOUT_VIEWS)/*.lef)
+LAYOUT_HOLD_VIEW_FILES ?= $(wildcard $(LAYOUT_VIEWS)/hold/*.lib)
 LAYOUT_PLACED_DEF := $(LAYOUT_DIR)/3_place.def
 LAYOUT_ROUTED_NETLIST := $(LAYOUT_DIR)/5_route.v
 LAYOUT_FINAL_NETLIST := $(LAYOUT_DIR)/6_eco.v
@@ -49,7 +50,9 @@ $(LAYOUT_DIR)/5_route.odb $(LAYOUT_ROUTED_NETLIST) &: flow/route.tcl flow/setup.
 	$(call layout_stage,route)
 
 # Repair slew, load and timing on the extracted routes, and reroute what changed
-$(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.def $(LAYOUT_FINAL_NETLIST) &: flow/eco.tcl flow/setup.tcl $(LAYOUT_DIR)/5_route.odb
+# Only this stage reads the SRAM hold views, so a change to them leaves the earlier stages valid.
+$(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.def $(LAYOUT_FINAL_NETLIST) &: flow/eco.tcl flow/setup.tcl $(LAYOUT_DIR)/5_route.odb \
+  $(LAYOUT_HOLD_VIEW_FILES)
 	$(call layout_stage,eco)
 
 # Congestion at placement, from a global route that is not kept

@@ -6,10 +6,11 @@ design = "design.json"
 rev = "a0"
 layout = "build/layout"
 synthesis = "build/synth"
+stage = "6_eco"
 
 [files]
 synth = "$synthesis/czt_recon.v"
-def = "$layout/6_eco.def"
+def = "$layout/$stage.def"
 gds = "$layout/czt_recon.gds"
 
 # modes
