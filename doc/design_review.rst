@@ -252,8 +252,11 @@ exist yet is marked as not yet run.
      - The capture register sits in the SRAM wrapper on the macro's gated
        clock. A check of the project's own compares, at each corner,
        capture clock arrival plus hold with macro clock arrival plus data
-       retention.
-     - The project's own SRAM capture check at each corner (not yet run)
+       retention (taken as 0, since the kit gives none) plus the path
+       delay. The ECO stage reads SRAM views with a zero-delay read arc at
+       the rising edge, so that hold repair pads these paths.
+     - ``make sram_capture``. Before the hold views it failed at the fast
+       corner by 0.060 ns on lane 1's gain-and-offset RAM; see the run table
    * - SR-3
      - In B1 a shared cathode can pair with an anode strip that is not
        adjacent to it.

@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is one run of the layout flow or of sign-off that decided something. Slack is in ns at
+the slow corner (setup) and the fast corner (hold), with 5% derates and the clock uncertainty of
+the specification. A figure marked GR is timed on global-route estimates, and one marked SO
+comes from sign-off's own extraction (worst over both modes and three corners). Every figure through an SRAM is an estimate, because the
+kit's SRAM views are typical-only abstract models. Area is standard cells and macros, without
+fill.
+
+====================  =======  =====  ============  =========  ====  =========  ========  ========  ==========  ====================================================
+Run                   Commit   Lanes  Stage         WNS        TNS   Hold       Overflow  DRC       Area (um2)  Record
+====================  =======  =====  ============  =========  ====  =========  ========  ========  ==========  ====================================================
+first synthesis       08a7a26  2-4    synthesis     estimate   n/a   n/a        n/a       n/a       see record  First synthesis at two, three and four lanes
+trial routing         08a7a26  4      route         +0.50 GR   0 GR  +0.13 GR   667       0         not kept    Equivalence of the first routed netlist with the RTL
+three-lane trial      1a377c4  3      route         +0.36      0     +0.05      3,172     0         3,743,133   First three-lane layout
+three-lane main       97d98c3  3      route         +0.247 SO  0 SO  +0.077 SO  3,061     0         3,739,171   First three-lane layout
+first whole sign-off  f92d13d  3      route         +0.748 SO  0 SO  +0.123 SO  n/a       0 SO      3,749,040   First whole sign-off
+ECO with hold views   40ebc42  3      eco, stopped  +0.054 GR  0 GR  -0.060 GR  n/a       15 to 85  3,757,384   ECO stage on the routed database
+final route           40ebc42  3      route         +0.411 SO  0 SO  +0.117 SO  n/a       0 SO      3,757,384   Final routed database
+====================  =======  =====  ============  =========  ====  =========  ========  ========  ==========  ====================================================
+
+The trial routing and the three-lane trial ran on working trees over the commits named, which
+held RTL and flow scripts that were committed later with small changes. Overflow is that of the
+global route that detailed routing started from. Every detailed route of the route stage ended
+with no violation. The ECO run with the SRAM hold views did not converge: its detailed routing
+swung between 15 and 85 violations for over 20 minutes and was stopped. The final route is the
+database that CI rebuilds and judges.
