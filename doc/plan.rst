@@ -524,15 +524,15 @@ the macros, so the core area is::
    * - Item
      - Value
    * - standard cells at scan-flop area
-     - 1,019,762 um2
-   * - spare cells (four clusters)
-     - 1,221 um2
+     - 1,036,831 um2
+   * - spare cells (seven clusters)
+     - 2,135 um2
    * - macros (six 256x32, five 512x32)
      - 2,566,968 um2
    * - core area
-     - 6.292 mm2
+     - 6.324 mm2
    * - core, rounded to rows and sites
-     - 2859.36 x 2200.48 um
+     - 2866.72 x 2205.92 um
    * - aspect
      - 1.30
    * - starting utilization, taps included
@@ -540,11 +540,12 @@ the macros, so the core area is::
 
 The die adds a margin of about 10 um on every side (22 sites and 4 rows) for
 pin access and the strap ends that form the supply pins, so the die is
-2879.60 x 2222.24 um.
+2886.96 x 2227.68 um (6,431,263 um2).
 
-The script recomputes the outline from the measured cells on every run, so it
-follows the RTL until RTL freeze. At RTL freeze the outline is fixed and joins
-the sign-off targets.
+The script recomputes the outline from the measured cells on every run. The RTL
+is frozen at the commit that adds this paragraph, so the outline above is fixed
+from then on and can join the sign-off targets as the die area. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 Placement
 ---------

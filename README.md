@@ -78,6 +78,13 @@ tools/.
 | doc/ | the plan, the interface specification and the design review |
 | runs/ | the table of runs, run records, the layout picture and sign-off excerpts |
 
+## RTL freeze
+
+The RTL is frozen with three lanes. The outline is fixed at a die of 2886.96 x 2227.68 um
+(6,431,263 um2) around a core of 2866.72 x 2205.92 um (doc/plan.rst, section Floorplan). A
+later RTL change needs a reason from a report, a review or a failing test. The B1 changes are
+patches in eco/ that make applies to a copy.
+
 ## Open items
 
 - The design is not signed off. The last whole sign-off run (runs/first_signoff.rst) read an
@@ -93,4 +100,3 @@ tools/.
   the GDS layer comparison are not done.
 - `runs/signoff.csv` has no row yet, so sign-off's record check fails until a whole run is made
   with `--record`.
-- The RTL is not declared frozen.
