@@ -108,7 +108,8 @@ exist yet is marked as not yet run.
        change can neither resize nor buffer.
      - serious
      - The A0 retire path keeps at least 0.7 ns of setup slack.
-     - A0 sign-off timing of the retire path, kept as a run record (not yet run)
+     - Retire path at the slow corner on the final route: 1.88 ns of slack
+       (run record "Final routed database")
    * - DR-13
      - A loop that stops on a fixed count ends before a shared cathode's
        second pairing, and a B1 status fed from the lanes needs a 3 mm new
@@ -188,7 +189,8 @@ exist yet is marked as not yet run.
        cycles. The correction unit takes exactly six cycles with no whole spare
        cycle, and the spare cycle of the budget lies in the output stage.
      - The correction unit's six-cycle assertion in every bench run.
-       Slow-corner paths of the correction unit (not yet run).
+       Slow-corner worst path of the correction unit on the final route:
+       0.60 ns of slack (run record "Final routed database").
    * - DR-23
      - A status set in the cycle of its clear, a window write in mid-event,
        strips 31 and 0, and an anode energy of 0 have no stated outcome.

@@ -31,3 +31,16 @@ The ECO stage did not converge on this layout. With the SRAM hold views its firs
 detailed router swung between 15 and 85 violations for over 20 minutes, so the run was stopped.
 The same stage had converged in one round on the two earlier layouts. Slew and capacitance at
 the slow corner and the read-capture margin therefore remain open on this database.
+
+Loop and correction paths
+-------------------------
+
+The commit loop's and the correction unit's worst paths were read at the slow corner on the same
+database, with sign-off's slow-corner parasitics and the flow's constraints
+(a scratch report script, not kept)::
+
+   loop, candidate mask to candidate mask (retire path)   slack 1.88 ns
+   loop, through col_pick to pair_y                        slack 1.16 ns
+   correction, gained_energy to depth_low (multiply)       slack 0.60 ns
+
+The retire path keeps more than the 0.7 ns that the B1 pairing change needs.
