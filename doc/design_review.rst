@@ -231,7 +231,8 @@ exist yet is marked as not yet run.
      - minor
      - The supply pins are the strap ends at the edges, named as the feed
        points, and the straps are sized with 6 mW added to each SRAM.
-     - IR-drop figures of the first whole sign-off (not yet run)
+     - Sign-off's drop on the final route, fed at the strap ends: 0.34%
+       (6.0 mV) against 3% (run record "Final routed database")
    * - DR-28
      - 9 ns in and 9 ns out of a 20 ns period leave about 1.7 ns from
        ``apb_paddr`` to ``apb_pslverr``.

@@ -18,6 +18,24 @@ four-state check, RTL and netlist          pass
 equivalence with the RTL                   EQUIVALENT
 =========================================  ======================================================
 
+A second sign-off subset on the same database
+(``--only gatesim,rtl,equiv,structure,crossings,power,ir,parasitics,electrical,clocks,placement``)
+passed every check but electrical::
+
+   PASS  gatesim      22 of 22 items passed, 649 s
+   PASS  rtl          7 of 7 items passed, 949 s
+   PASS  power        4 of 4 items passed, 942 s
+   PASS  ir           2 of 2 items passed, 1215 s
+   PASS  clocks       16 of 16 items passed, 1262 s
+   FAIL  electrical   13 of 19 items passed, 763 s
+           fail slew/func/ss_100C_1v60: 39 pins over; worst antbuf44761/A 2.325 ns (at most 1.5)
+           fail capacitance/func/ss_100C_1v60: 2 pins over; worst load_slew35028/X 359.8 fF (at most 330.5)
+
+Its figures: power 103.3 mW on the workload (81.1 mW of it in the SRAMs, each taken at its
+Liberty power plus 6 mW), static drop 0.34% (6.0 mV) with the grid fed at its strap ends on the
+block's edges, clock insertion 5.36 ns at the slow corner, skew 0.63 ns, port registers within
+0.27 ns of the mean arrival, 98,166 placed cells and 59.4% utilization.
+
 Worst slack by mode and corner, from sign-off's extraction (ns)::
 
    func  ss_100C_1v60  setup 0.4105  hold 0.4577

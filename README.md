@@ -29,13 +29,15 @@ through an SRAM rest on the kit's typical-only abstract views and are estimates.
 | APB | 9 ns in and out, north edge, with the scan pins | budgets pass; 124 pins on the north edge | same |
 | Outline | about 1.3:1 at 58% starting utilization | core 2866.72 x 2205.92 um (1.30), 58.0% at the start, 59% routed | final route, 40ebc42 |
 | Layers | signals met1 to met4, power met4 and met5 | no signal above met4, no strap above met5 | final route, 40ebc42 |
-| Static IR drop | 3% per rail, each SRAM at 6 mW | not measured yet (the first whole run stopped on a netlist fault before the drop) | first whole sign-off, f92d13d |
+| Static IR drop | 3% per rail, each SRAM at 6 mW | 0.34% (6.0 mV), fed at the strap ends on the block edges, at 103.3 mW on the workload | final route, 40ebc42 (sign-off subset) |
 | Throughput | one event every 16 cycles a lane | 16.000 cycles per event at `out_data` | bench workload run, 40ebc42 |
 | Commit to interaction | at most 10 cycles | 9 cycles by design, checked by two RTL assertions | bench, 40ebc42 |
 | Size | about 90,000 cells, 14 SRAM macros at four lanes | 87,823 synthesized cells at three lanes, 11 SRAM macros | final route, 40ebc42 |
 | Scan | full scan, 16 chains, clock gating | 16 chains, 20,887 flops, shift simulation passes | final route, 40ebc42 |
+| Clock tree | a designed tree; port registers near the mean arrival | 5.36 ns insertion at ss, 0.63 ns skew, port registers within 0.27 ns of the mean, 134.6 ps clock slew at tt | final route, 40ebc42 (sign-off subset) |
+| Gate-level, proofs, crossings | sign-off's gatesim, rtl, equiv, structure, crossings | all pass | final route, 40ebc42 (sign-off subset) |
 | DRC, LVS | clean | clean | first whole sign-off, f92d13d |
-| Slew and capacitance | Liberty's and the SDC's limits | 11 slew and 1 capacitance misses at the slow corner | first whole sign-off, f92d13d |
+| Slew and capacitance | Liberty's and the SDC's limits | 39 slew misses at ss (worst 2.325 ns against 1.5 ns), 2 at tt, 2 capacitance misses | final route, 40ebc42 (sign-off subset) |
 | B1 stepping | metal-only, each change within 30 gates, signed off | RTL patches and a trial on the synthesized netlist (24 gates a lane and 14 gates with 2 flops, no new flop for pairing); no routed ECO yet | B1 trial, 40ebc42 |
 
 ## Using the repository
@@ -89,7 +91,10 @@ patches in eco/ that make applies to a copy.
 
 - The design is not signed off. The last whole sign-off run (runs/first_signoff.rst) read an
   earlier layout whose netlist stopped power, the drop, gate-level simulation and the
-  register-level proofs; the fault is fixed, and the next whole run is the next work.
+  register-level proofs. On the final route those checks, the placement, clocks, routing,
+  antenna, macros, grid and slack checks were run as subsets and pass, and electrical fails;
+  DRC and LVS passed only on the earlier layout. A whole run on the final database is the next
+  work.
 - The ECO stage on the routed database converged on the earlier layouts but not on the final
   one, so slew and capacitance at the slow corner stay open there (runs/final_route.rst).
 - The SRAM read-capture margin (`make sram_capture`) failed at the fast corner by 0.060 ns on
