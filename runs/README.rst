@@ -24,5 +24,6 @@ The trial routing and the three-lane trial ran on working trees over the commits
 held RTL and flow scripts that were committed later with small changes. Overflow is that of the
 global route that detailed routing started from. Every detailed route of the route stage ended
 with no violation. The ECO run with the SRAM hold views did not converge: its detailed routing
-swung between 15 and 85 violations for over 20 minutes and was stopped. The final route is the
-database that CI rebuilds and judges.
+swung between 15 and 85 violations for over 20 minutes and was stopped. A second run of the same ECO
+on a copy of the final route converged in three rounds (runs record "SRAM read-capture margin").
+The final route is the database that CI rebuilds and judges.

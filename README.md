@@ -95,10 +95,12 @@ patches in eco/ that make applies to a copy.
   antenna, macros, grid and slack checks were run as subsets and pass, and electrical fails;
   DRC and LVS passed only on the earlier layout. A whole run on the final database is the next
   work.
-- The ECO stage on the routed database converged on the earlier layouts but not on the final
-  one, so slew and capacitance at the slow corner stay open there (runs/final_route.rst).
-- The SRAM read-capture margin (`make sram_capture`) failed at the fast corner by 0.060 ns on
-  lane 1's gain-and-offset RAM. The ECO stage's hold views are meant to mend it.
+- The ECO stage on the routed database cleared slew and capacitance in one round on the earlier
+  layouts; on the final one it takes three rounds and still leaves the misses above.
+- The SRAM read-capture margin (`make sram_capture`) fails on the routed database at the fast
+  corner by 0.060 ns on lane 1's gain-and-offset RAM. The ECO stage with SRAM hold views mends
+  it (+0.036 ns, runs/sram_capture.rst) but leaves 6 slow-corner slew misses and one
+  capacitance miss on its own buffers.
 - The clock tree's insertion delay is about 5 ns at the slow corner, because each lane's
   datapath clock gate drives about 6,500 registers.
 - B1: the routed ECO from spare cells, its sign-off configuration with a `[frozen]` table and
