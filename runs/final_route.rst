@@ -62,3 +62,10 @@ database, with sign-off's slow-corner parasitics and the flow's constraints
    correction, gained_energy to depth_low (multiply)       slack 0.60 ns
 
 The retire path keeps more than the 0.7 ns that the B1 pairing change needs.
+
+CI in a fresh clone
+-------------------
+
+``.ci/run`` was run in a fresh clone of commit ``e853b76`` with an empty home folder. It passed
+in 38 minutes, and its routed DEF was byte-identical to the one judged above, so the flow
+repeats exactly at its pinned thread count.
