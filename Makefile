@@ -90,10 +90,13 @@ checks:
 	signoff run $(SIGNOFF_CONFIG) --only $(CHECKS) --out $(BUILD)/signoff_only
 
 # Sign-off: the whole run of the command, then the project's own checks
+# Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	$(MAKE) scan_sim xcheck
 	$(MAKE) equiv
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/czt_recon
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/czt_recon
 	$(MAKE) layout_check scan_sim xcheck clock_report
 
 # Judge the routed layout: illegal macros, unconnected supplies, unrouted nets, router

@@ -557,7 +557,7 @@ Placement
    |   [ G0 ][ H0 ]             register file          [   M0   ]    |
    |   logic band of lane 0                                           |
    |                                                   [ FIFO hi ]    |
-   |   [ G1 ][ H1 ][   M1   ]                          [         ]    |
+   |   [ G1 ][ H1 ]      [   M1   ]                    [         ]    |
    |   logic band of lane 1                             output     o  |
    |   logic band of lane 2                            [ FIFO lo ]    |
    |   [ G2 ][ H2 ]                                    [   M2   ]    |
@@ -597,10 +597,16 @@ The gain-and-offset macros and the hit buffers form two columns at the west,
 beside the intake. The FIFO macros stack at the east centre with a gap of
 150 um between them for the output register, next to the interaction pins.
 The gain maps of lanes 0 and 2 take the east column above and below the FIFO
-stack. The row of lane 1 meets the FIFO stack, so its gain map moves next to
-its hit buffer, which leaves the ground west of the FIFO stack to the output
-stage and the correction unit of lane 1. Every macro's top edge lies 0.8 um
-above a multiple of 6.9 um.
+stack. The row of lane 1 meets the FIFO stack, so its gain map is centred
+between its hit buffer and the FIFO stack (1270.5 to 1953.6 um), with 180 um
+of ground on each side. The gap on the west carries the wires from the register
+file at the north to lanes 1 and 2 (configuration writes, read data and the
+time window). With the map 60 um from the hit buffer, as first placed, these
+wires had only that channel, global routing found its north mouth 134% full,
+and the detailed routes detoured to three times their placed length, which
+left 39 slew misses at the slow corner. The gap on the east is the ground of
+the output stage and the correction unit of lane 1. Every macro's top edge
+lies 0.8 um above a multiple of 6.9 um.
 
 Global placement keeps each lane's cells inside a region of its stripe. The
 regions leave room for the shared units: a channel of 30 um between stripes,
@@ -631,7 +637,7 @@ in use on the south edge of a 256x32) and the routes that pass it.
 
 Macros are oriented so that the edge with the most pins in use faces the logic
 that uses them. Every gap of 100 um or less between two macros, or between a
-macro and the core edge, carries a soft placement blockage (18 in all). Four
+macro and the core edge, carries a soft placement blockage (16 in all). Four
 rows along each edge that carries read data stay open for the capture
 registers and the buffers that the read-data pins need close by, since their
 load limit is 27.6 fF.

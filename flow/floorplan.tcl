@@ -195,9 +195,10 @@ proc place_at {name x top facing} {
 
 # Set the macro columns
 # Gain-and-offset and hit buffer sit at the west beside the intake. The FIFO macros take the east
-# column, and each gain map joins them there unless its row meets the FIFO stack. Such a map moves
-# next to the hit buffer instead, so that the output stage and the lane's correction unit have the
-# open ground west of the FIFO stack.
+# column, and each gain map joins them there unless its row meets the FIFO stack. Such a map is
+# centred between the hit buffer and the FIFO stack. The gap on its west carries the wires from
+# the register file at the north to the lanes below, which a 60 um channel could not hold, and
+# the gap on its east is the ground of the output stage.
 set gain_x [expr {$site_width * ceil(($core_left + $channel) / $site_width)}]
 set fifo_width [width_of [lindex $fifos 0]]
 set east_x [expr {$site_width * floor(($core_right - $channel - $fifo_width) / $site_width)}]
@@ -253,7 +254,8 @@ foreach macro [lsort -index 0 $macros] {
     map {
       set x [expr {$site_width * floor(($core_right - $channel - [width_of $name]) / $site_width)}]
       if {$bottom < $fifo_top && $top > $fifo_bottom} {
-        set x [expr {$site_width * ceil(($buffer_x + $west_width + $channel) / $site_width)}]
+        set gap [expr {$east_x - ($buffer_x + $west_width) - [width_of $name]}]
+        set x [expr {$site_width * round(($buffer_x + $west_width + $gap / 2) / $site_width)}]
       }
     }
   }

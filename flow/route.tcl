@@ -13,8 +13,11 @@ set_propagated_clock [all_clocks]
 set_route_capacity
 global_route -congestion_iterations 50 -congestion_report_file $layout_dir/5_route_congestion.rpt -verbose
 
-# Repair timing on the global routes
+# Repair slew, load and timing on the global routes
+# Nets that pass the macro rows detour by up to three times their placed length, which placement's
+# estimate does not see.
 estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 
@@ -26,6 +29,14 @@ global_route -end_incremental
 # Protect the gates against antenna charge
 # A 30% margin covers the ratios that detailed routing adds on long nets.
 repair_antennas ${cell_prefix}diode_2 -iterations 5 -ratio_margin 30
+
+# Repair the slew of the nets into the antenna repeaters, then protect their gates again
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental
+repair_antennas ${cell_prefix}diode_2 -iterations 3 -ratio_margin 30
 
 # Fill the rows
 filler_placement [list ${cell_prefix}decap_* ${cell_prefix}fill_*]
