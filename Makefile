@@ -110,16 +110,17 @@ route_check: $(LAYOUT_DIR)/$(ROUTE_STAGE).def
 	signoff run $(SIGNOFF_CONFIG) -D stage=$(ROUTE_STAGE) --only $(ROUTE_CHECKS) --out $(BUILD)/signoff_route
 
 # continuous integration
-# CI judges the layout as detailed routing leaves it. The ECO stage, the GDS and the checks that
-# need them belong to make signoff.
+# CI judges the final database, after the ECO stage. The GDS and the checks that need it belong
+# to make signoff.
 ci:
 	$(MAKE) checks CHECKS=lock,design,bench,mutants,coverage
-	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) layout_check
 	$(MAKE) early
-	$(MAKE) route_check ROUTE_STAGE=5_route
-	$(MAKE) scan_sim xcheck FINAL_NETLIST=$(LAYOUT_ROUTED_NETLIST)
-	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_ROUTED_NETLIST)
+	$(MAKE) route_check
+	$(MAKE) sram_capture
+	$(MAKE) scan_sim xcheck
+	$(MAKE) equiv
 
 clean:
 	rm -rf $(BUILD)/*

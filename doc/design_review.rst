@@ -94,15 +94,18 @@ exist yet is marked as not yet run.
      - serious
      - Pin sides come from the LEF. Every macro edge with pins, tie-offs
        included, faces a channel of at least 60 um.
-     - Floorplan check in CI and the first placement's congestion map (not
-       yet run)
+     - Floorplan check (``make layout_check``) in CI. On the final layout,
+       global routing's tightest area is 113% at the south-west corner of
+       lane 1's gain map (run record "Slew closure on the final layout")
    * - DR-11
      - The pairing change needs 12 new cells a lane, 48 at four lanes, against
        30 gates a change.
      - serious
      - The bound is read for each copy of the changed logic. The adopted
        change is estimated at 18 to 30 gates and no new flop a lane.
-     - B1 trial, the B1 patch synthesized and its cells counted (not yet run)
+     - B1 trial on the synthesized netlist: 24 gates a lane (12 MUX2,
+       6 AOI21, 6 NAND2) and no flop, proved equal to the patched RTL
+       (B1 metal-only changes, section Gate counts)
    * - DR-12
      - One added ``and2b_1`` costs 0.36 to 0.53 ns at ss, and a metal-only
        change can neither resize nor buffer.
@@ -124,7 +127,8 @@ exist yet is marked as not yet run.
        ``test_mode`` falls the core runs an access on a scan-loaded address.
      - serious
      - Both resets are asserted before ``test_mode`` falls.
-     - Scan shift simulation, ending with that sequence (not yet run)
+     - ``make scan_sim`` on the final netlist: a pattern through all 16
+       chains, then both resets asserted while ``test_mode`` is high
    * - DR-15
      - The cell ceiling of 180,000 with the size ratio of 1.5 admits 270,000
        synthesized cells.
@@ -259,7 +263,10 @@ exist yet is marked as not yet run.
        delay. The ECO stage reads SRAM views with a zero-delay read arc at
        the rising edge, so that hold repair pads these paths.
      - ``make sram_capture``. Before the hold views it failed at the fast
-       corner by 0.060 ns on lane 1's gain-and-offset RAM; see the run table
+       corner by 0.060 ns on lane 1's gain-and-offset RAM. On the final
+       layout after the ECO stage it passes with +0.022 ns at the fast corner
+       and +0.252 ns at the slow one (run record "Slew closure on the final
+       layout")
    * - SR-3
      - In B1 a shared cathode can pair with an anode strip that is not
        adjacent to it.
@@ -267,9 +274,10 @@ exist yet is marked as not yet run.
      - A shared cathode pairs only with the anode hits of its adjacent pair,
        at most twice. B1 gates its pairs' validity with the adjacency bits,
        keeps its column open at the first pairing and retires it at the
-       second. The adjacency bits and shared flags are registered in A0, and
-       keeping the shared flags through synthesis is open.
-     - A bench run of shared pairings on the B1 RTL (not yet run)
+       second. The adjacency bits and shared flags are registered in A0 and
+       kept through synthesis.
+     - ``make b1_bench``: ``+test=directed`` with the ``sharing`` case passes
+       on the B1 RTL, with every other run of the bench
    * - SR-4
      - Add-back was not defined, so the model and the RTL could differ on
        which hits are merged or removed.
@@ -289,5 +297,6 @@ exist yet is marked as not yet run.
      - serious
      - Two pulses a lane, ``drop_strip`` and ``drop_other``, both counted in
        A0. The B1 status is set from ``drop_strip`` only.
-     - ``+test=directed +case=limits`` for the counts. A bench run of the
-       overflow status on the B1 RTL (not yet run).
+     - ``+test=directed +case=limits`` for the counts, and ``+test=overflow``
+       on the B1 RTL (``make b1_bench``), in which steering drops leave the
+       status clear

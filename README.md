@@ -44,7 +44,7 @@ through an SRAM rest on the kit's typical-only abstract views and are estimates.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage in sign-off, the layout through the ECO stage, the floorplan check, early sign-off on the placed layout, sign-off's routed checks, the scan and four-state checks, and equivalence of the final netlist with the RTL |
+| `make ci` | the test command: bench, mutants and coverage in sign-off, the layout through the ECO stage, the floorplan check, early sign-off on the placed layout, sign-off's routed checks on the database after the ECO stage, the SRAM read-capture margin, the scan and four-state checks, and equivalence of the final netlist with the RTL |
 | `make bench` | every testbench run in Verilator, and one in the four-state simulator |
 | `make synth` | synthesis at `LANES=3` |
 | `make floorplan place cts route eco gds` | the layout flow, stage by stage; each stage restarts from the saved database of the one before |
