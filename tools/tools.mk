@@ -21,3 +21,6 @@ SIM_TOP := --top-module
 # equivalence, through the reference writer of synthesis and the checker
 EQUIV_CMD = tools/equiv.sh
 EQUIV_WALL_SECONDS := 3600
+
+# B1 routing: the router cures antennas with metal bridges alone, since a diode is a new cell
+B1_ROUTE_ARGS := -bridge_antennas
