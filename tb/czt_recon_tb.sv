@@ -1560,6 +1560,51 @@ module czt_recon_tb;
     apb_check(ID, ID_VALUE);
   endtask
 
+  // Test-mode release of presetn
+
+  // With test_mode 1 the APB reset passes straight through, so the bridge leaves reset with
+  // presetn. An access phase in the first pclk cycle after presetn rises, with the core still
+  // in reset, must then end as soon as any later access during rst_n.
+  task automatic release_apb_in_test_mode();
+    logic [31:0] read_data;
+    logic error;
+    apb_result_t result;
+    real access_ns;
+    real release_ns;
+    int first_wait;
+    int later_wait;
+
+    // drive the access phase, then raise presetn inside its first cycle
+    @(posedge pclk);
+    apb.drive_setup(1'b0, STATUS, 32'h0);
+    @(posedge pclk);
+    apb.drive_access();
+    access_ns = $realtime;
+    #(1.0 + real'(random_below(90)) * 0.2);
+    release_ns = $realtime;
+    presetn = 1'b1;
+    apb.await_answer(read_data, error, result);
+    first_wait = apb.last_wait_cycles;
+    if (!(test_mode && !rst_n && release_ns - access_ns < PCLK_PERIOD_NS)) begin
+      fail("test-mode release: the access phase missed the first cycle after presetn with the core in reset");
+      return;
+    end
+    $display("test-mode release reached: access phase in the first pclk cycle after presetn, core in reset, %0d wait cycles",
+             first_wait);
+    if (result != APB_DONE || !error || read_data !== 32'h0)
+      fail($sformatf("test-mode release: access during rst_n gave result %0d PSLVERR %b data %h",
+                     result, error, read_data));
+
+    // repeat the access once the bridge has long left reset
+    repeat (4) @(posedge pclk);
+    apb_expect_error(1'b0, STATUS, 32'h0);
+    later_wait = apb.last_wait_cycles;
+    $display("test-mode release: a later access during rst_n took %0d wait cycles", later_wait);
+    if (first_wait != later_wait)
+      fail($sformatf("test mode: the access after presetn took %0d wait cycles, a later one %0d, so presetn was not passed straight through",
+                     first_wait, later_wait));
+  endtask
+
   // rst_n at each clk cycle of a write, then both resets at minimum length, alone and together
   task automatic run_reset_both();
     logic [31:0] window_value;
@@ -1571,8 +1616,7 @@ module czt_recon_tb;
     presetn = 1'b0;
     #(PRESETN_MIN_NS);
     test_mode = 1'b1;
-    pclk_edge_offset();
-    presetn = 1'b1;
+    release_apb_in_test_mode();
     clk_edge_offset();
     rst_n = 1'b1;
     wait_core_ready();
