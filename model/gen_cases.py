@@ -2,6 +2,7 @@
 # czt_recon test case generator
 
 import argparse
+import copy
 import pathlib
 import random
 import sys
@@ -23,6 +24,7 @@ class Case:
         self.settings.irq_mask = (1 << LANES) - 1
         self.hits = [[] for _ in range(LANES)]
         self.full_pair_gain = False
+        self.rewrite = None
 
 
 # Hit and event helpers
@@ -140,6 +142,61 @@ def build_workload(case):
 
 def build_heavy(case):
     paired_stream(case, events=120, steering_count=0)
+
+
+# Window rewrite in traffic
+
+REWRITE_EVENTS = 220
+REWRITE_WINDOWS = ((0x040, 20), (0x0A0, 52))
+REWRITE_ROW_SPACING = 300
+
+
+def rewrite_event(rng, first_window, second_window):
+    # Each anode pairs only with the cathode of its own row, since rows lie far apart in time.
+    # Rows 0 and 5, and at times one more, sit between the two windows with the lowest scores,
+    # so that either window gives its own interactions and a row scored with the other window
+    # gives a third result.
+    base_time = rng.randrange(4096)
+    rows = [0, 5] + ([rng.randint(1, 4)] if rng.random() < 0.3 else [])
+    anode_strips = rng.sample(range(0, 32, 4), 6)
+    cathode_strips = rng.sample(range(1, 32, 4), 6)
+    near_scores = rng.sample(range(20, 80), 6)
+    wide_scores = rng.sample(range(0, 8), 6)
+    anodes = []
+    cathodes = []
+    for row in range(6):
+        energy = rng.randint(200, 3000)
+        anode_time = (base_time + REWRITE_ROW_SPACING * row) % 4096
+        if row in rows:
+            distance = rng.randint(first_window + 1, second_window)
+            score = wide_scores[row]
+        else:
+            distance = rng.randint(0, first_window)
+            score = near_scores[row]
+        cathode_time = (anode_time + rng.choice([-1, 1]) * distance) % 4096
+        anodes.append(anode(anode_strips[row], energy, anode_time))
+        cathodes.append(cathode(cathode_strips[row], energy - score, cathode_time))
+
+    # interleave the sides, keeping the arrival order within each side
+    words = []
+    while anodes or cathodes:
+        side = anodes if not cathodes or anodes and rng.random() < 0.5 else cathodes
+        words.append(side.pop(0))
+    return close_event(words)
+
+
+def build_window_write(case):
+    rng = case.rng
+    unity_maps(case)
+    (first_share, first_time), (second_share, second_time) = REWRITE_WINDOWS
+    case.settings.share_window = first_share
+    case.settings.time_window = first_time
+    case.rewrite = copy.deepcopy(case.settings)
+    case.rewrite.share_window = second_share
+    case.rewrite.time_window = second_time
+    for lane in range(LANES):
+        for _ in range(REWRITE_EVENTS):
+            case.hits[lane] += rewrite_event(rng, first_time, second_time)
 
 
 # Random events
@@ -403,6 +460,7 @@ CASES = {
     "workload": build_workload,
     "random": build_random,
     "heavy": build_heavy,
+    "window_write": build_window_write,
     "ties": build_ties,
     "limits": build_limits,
     "addback": build_addback,
@@ -414,7 +472,7 @@ CASES = {
 
 # Case files
 
-def config_writes(case, result):
+def config_writes(case, results):
     settings = case.settings
     writes = [(model.REGISTER_WINDOW, settings.window_word()),
               (model.REGISTER_IRQ_MASK, settings.irq_mask)]
@@ -431,6 +489,7 @@ def config_writes(case, result):
             used = range(model.PAIR_GAIN_WORDS)
         else:
             used = sorted({model.pair_gain_word_index(pairing.x, pairing.y)
+                           for result in results
                            for record in result.lanes[lane].records
                            for pairing in record.pairings})
         writes += [(model.pair_gain_address(lane, index), lane_settings.pair_gain[index])
@@ -438,6 +497,15 @@ def config_writes(case, result):
 
     writes.append((model.REGISTER_CTRL, (1 << LANES) - 1))
     return writes
+
+
+def check_rewrite(result, rewritten):
+    # The bench tells the two windows apart by the words of each event, so every event must give
+    # words under both and different words under each
+    for lane, other in zip(result.lanes, rewritten.lanes):
+        for number, (first, second) in enumerate(zip(lane.records, other.records)):
+            assert first.words and second.words, f"lane {lane.index} event {number} gives no interaction"
+            assert first.words != second.words, f"lane {lane.index} event {number} is alike in both windows"
 
 
 def write_lines(path, lines):
@@ -449,7 +517,12 @@ def write_case(directory, case):
         assert words and model.decode_hit(words[-1]).end, f"lane {lane} stream must end an event"
 
     result = model.Model(case.settings).run(case.hits)
-    writes = config_writes(case, result)
+    results = [result]
+    if case.rewrite:
+        rewritten = model.Model(case.rewrite).run(case.hits)
+        check_rewrite(result, rewritten)
+        results.append(rewritten)
+    writes = config_writes(case, results)
     directory.mkdir(parents=True, exist_ok=True)
 
     write_lines(directory / "config.hex",
@@ -462,6 +535,12 @@ def write_case(directory, case):
     write_lines(directory / "counts.hex",
                 [f"{lane.events_closed:08x}" for lane in result.lanes]
                 + [f"{lane.drops_register():08x}" for lane in result.lanes])
+    if case.rewrite:
+        write_lines(directory / "rewrite.hex", [f"{case.rewrite.window_word():08x}"])
+        for lane in rewritten.lanes:
+            write_lines(directory / f"rewrite_events_{lane.index}.hex",
+                        [f"{record.hit_count:04x}{len(record.words):04x}" for record in lane.records])
+            write_lines(directory / f"rewrite_expect_{lane.index}.hex", [f"{word:016x}" for word in lane.words()])
 
     return {"hits": sum(len(words) for words in case.hits),
             "events": sum(len(lane.records) for lane in result.lanes),

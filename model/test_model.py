@@ -175,6 +175,22 @@ def test_drop_counters_saturate():
 
 # Case files
 
+def test_rewrite_case_files_match_model():
+    directory = CASES / "window_write"
+    if not directory.is_dir():
+        pytest.skip(f"{directory} not generated")
+    settings, hits = gen_cases.read_case(directory)
+    settings.write(model.REGISTER_WINDOW, gen_cases.read_lines(directory / "rewrite.hex")[0])
+    result = model.Model(settings).run(hits)
+    for lane in result.lanes:
+        expected = gen_cases.read_lines(directory / f"rewrite_expect_{lane.index}.hex")
+        assert lane.words() == expected
+        events = gen_cases.read_lines(directory / f"rewrite_events_{lane.index}.hex")
+        assert [record.hit_count << 16 | len(record.words) for record in lane.records] == events
+        first = gen_cases.read_lines(directory / f"events_{lane.index}.hex")
+        assert all(count & 0xFFFF for count in first + events)
+
+
 @pytest.mark.parametrize("name", list(gen_cases.CASES))
 def test_case_files_match_model(name):
     directory = CASES / name
