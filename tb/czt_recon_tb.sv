@@ -108,6 +108,7 @@ module czt_recon_tb;
 
   // Run state
 
+  typedef string string_queue_t [$];
   string test_name = "workload";
   string case_list = "";
   string case_name = "";
@@ -156,8 +157,23 @@ module czt_recon_tb;
   longint word_cycle [LANES];
   longint first_word_cycle [LANES*MAX_EVENTS];
   longint close_cycle [LANES*MAX_EVENTS];
+  longint event_start_cycle [LANES*MAX_EVENTS];
   bit stalled_valid = 1'b0;
   logic [63:0] stalled_data;
+
+  // Second expectation of a case whose run rewrites WINDOW
+  localparam int WINDOW_WRITES = 12;
+  localparam int OPEN_WORDS = 4;
+  bit window_check_on = 1'b0;
+  logic [31:0] rewrite_value;
+  logic [63:0] rewrite_words [LANES*MAX_WORDS];
+  logic [31:0] rewrite_events [LANES*MAX_EVENTS];
+  int rewrite_start [LANES*(MAX_EVENTS+1)];
+  logic [63:0] open_words [LANES*OPEN_WORDS];
+  int open_count [LANES];
+  bit event_rewritten [LANES*MAX_EVENTS];
+  longint write_start_cycle [WINDOW_WRITES];
+  longint write_done_cycle [WINDOW_WRITES];
 
   // Forked reset and hit timing
   int fork_delay;
@@ -337,6 +353,36 @@ module czt_recon_tb;
              lane_values(hit_total), lane_values(word_total));
   endtask
 
+  // Expectations under the WINDOW value that the run writes in traffic
+  task automatic load_rewrite();
+    string folder;
+    logic [31:0] value [1];
+    folder = {"tests/cases/", case_name};
+    if (!file_exists({folder, "/rewrite.hex"})) begin
+      fail({"case without a second window: ", folder});
+      return;
+    end
+    $readmemh({folder, "/rewrite.hex"}, value);
+    rewrite_value = value[0];
+    for (int lane = 0; lane < lane_count; lane++) begin
+      int words;
+      words = 0;
+      for (int e = 0; e < MAX_EVENTS; e++)
+        rewrite_events[lane*MAX_EVENTS+e] = 32'hFFFF_FFFF;
+      $readmemh($sformatf("%s/rewrite_events_%0d.hex", folder, lane), rewrite_events, lane * MAX_EVENTS);
+      $readmemh($sformatf("%s/rewrite_expect_%0d.hex", folder, lane), rewrite_words, lane * MAX_WORDS);
+      for (int e = 0; e < event_total[lane]; e++) begin
+        rewrite_start[lane*(MAX_EVENTS+1)+e] = words;
+        if (rewrite_events[lane*MAX_EVENTS+e][31:16] != event_words[lane*MAX_EVENTS+e][31:16])
+          fail($sformatf("lane %0d event %0d has other hits in the second expectation", lane, e));
+        words += int'(rewrite_events[lane*MAX_EVENTS+e][15:0]);
+      end
+      rewrite_start[lane*(MAX_EVENTS+1)+event_total[lane]] = words;
+      open_count[lane] = 0;
+    end
+    $display("case %s: second window %h", case_name, rewrite_value);
+  endtask
+
   // Repeat the case's events until each lane has min_events. This is sound because an event's words follow
   // from its own hits and the settings alone.
   task automatic extend_case(input int min_events);
@@ -464,6 +510,8 @@ module czt_recon_tb;
   function automatic void accept_hit(int lane);
     int index;
     index = source_event[lane];
+    if (next_hit[lane] == hit_start[lane*(MAX_EVENTS+1)+index])
+      event_start_cycle[lane*MAX_EVENTS+index] = cycle;
     hits_accepted[lane]++;
     next_hit[lane]++;
     accept_cycle[lane] = cycle;
@@ -510,6 +558,60 @@ module czt_recon_tb;
     end
   endfunction
 
+  // Collect the words of an event up to its last bit, then match them against both expectations
+  function automatic void check_window_output(logic [63:0] word);
+    int lane;
+    int index;
+    int count;
+    int first_index;
+    int second_index;
+    bit matches_first;
+    bit matches_second;
+    lane = int'(word[63:62]);
+    if (lane >= lane_count || check_event[lane] >= source_event[lane] || open_count[lane] == OPEN_WORDS) begin
+      failures++;
+      $display("ERROR t=%0t cycle=%0d: word %h unexpected", $time, cycle, word);
+      return;
+    end
+    index = check_event[lane];
+    if (open_count[lane] == 0)
+      first_word_cycle[lane*MAX_EVENTS+index] = cycle;
+    open_words[lane*OPEN_WORDS+open_count[lane]] = word;
+    open_count[lane]++;
+    words_checked[lane]++;
+    word_cycle[lane] = cycle;
+    if (!word[61])
+      return;
+
+    count = open_count[lane];
+    first_index = word_start[lane*(MAX_EVENTS+1)+index];
+    second_index = rewrite_start[lane*(MAX_EVENTS+1)+index];
+    matches_first = count == word_count_of(lane, index);
+    matches_second = count == int'(rewrite_events[lane*MAX_EVENTS+index][15:0]);
+    for (int w = 0; w < count; w++) begin
+      if (matches_first && open_words[lane*OPEN_WORDS+w] !== expected_words[lane*MAX_WORDS+first_index+w])
+        matches_first = 1'b0;
+      if (matches_second && open_words[lane*OPEN_WORDS+w] !== rewrite_words[lane*MAX_WORDS+second_index+w])
+        matches_second = 1'b0;
+    end
+    if (matches_first == matches_second) begin
+      failures++;
+      $display("ERROR t=%0t cycle=%0d: lane %0d event %0d matches %s window", $time, cycle, lane, index,
+               matches_first ? "either" : "neither");
+      for (int w = 0; w < count; w++)
+        $display("  seen   %h", open_words[lane*OPEN_WORDS+w]);
+      for (int w = 0; w < word_count_of(lane, index); w++)
+        $display("  first  %h", expected_words[lane*MAX_WORDS+first_index+w]);
+      for (int w = 0; w < int'(rewrite_events[lane*MAX_EVENTS+index][15:0]); w++)
+        $display("  second %h", rewrite_words[lane*MAX_WORDS+second_index+w]);
+    end
+    event_rewritten[lane*MAX_EVENTS+index] = matches_second;
+    close_cycle[lane*MAX_EVENTS+index] = cycle;
+    open_count[lane] = 0;
+    events_checked[lane]++;
+    check_event[lane]++;
+  endfunction
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
@@ -535,7 +637,10 @@ module czt_recon_tb;
 
     // interaction words
     if (rst_n && out_valid && out_ready) begin
-      check_output(out_data);
+      if (window_check_on)
+        check_window_output(out_data);
+      else
+        check_output(out_data);
       if (words_out == 0)
         first_out_cycle = cycle;
       last_out_cycle = cycle;
@@ -1374,17 +1479,8 @@ module czt_recon_tb;
 
   // Directed cases one after another, each from a fresh rst_n
   task automatic run_directed();
-    string names [$];
-    string name;
-    name = "";
-    for (int i = 0; i <= case_list.len(); i++) begin
-      if (i == case_list.len() || case_list.substr(i, i) == ",") begin
-        if (name.len() > 0)
-          names.push_back(name);
-        name = "";
-      end else
-        name = {name, case_list.substr(i, i)};
-    end
+    string_queue_t names;
+    names = split_names(case_list);
     foreach (names[n]) begin
       if (n > 0) begin
         pulse_core_reset(RST_N_MIN_NS);
@@ -1802,10 +1898,267 @@ module czt_recon_tb;
     end
   endtask
 
+  // WINDOW rewritten in traffic, between the case's value and its second one
+  task automatic run_window_write();
+    logic [31:0] first_value;
+    load_case(case_list);
+    load_rewrite();
+    apply_config(ALL_LANES, 1'b0);
+    first_value = config_value(WINDOW);
+    window_check_on = 1'b1;
+    ready_mode = READY_HIGH;
+    gap_percent = 0;
+    $display("phase window writes: %0d writes in traffic, alternating %h and %h", WINDOW_WRITES,
+             rewrite_value, first_value);
+    start_feed(ALL_LANES);
+
+    // space the writes by a step that is prime to the event period, so each lands at another phase
+    for (int w = 0; w < WINDOW_WRITES; w++) begin
+      repeat (120 + 7 * w) @(posedge clk);
+      write_start_cycle[w] = cycle;
+      apb_write(WINDOW, w % 2 == 0 ? rewrite_value : first_value);
+      write_done_cycle[w] = cycle;
+    end
+    apb_check(WINDOW, WINDOW_WRITES % 2 == 0 ? first_value : rewrite_value);
+    wait_all_done("window write");
+    check_counts();
+    check_window_switches();
+    window_check_on = 1'b0;
+  endtask
+
+  // Every lane must switch once at each write. An event whose last hit was taken after a write
+  // completed must use it, and one whose first word left before a write started must not.
+  task automatic check_window_switches();
+    int in_flight;
+    int in_flight_new;
+    int writes_hit;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      int generation;
+      generation = 0;
+      for (int e = 0; e < event_total[lane]; e++) begin
+        int lowest;
+        int highest;
+        if (int'(event_rewritten[lane*MAX_EVENTS+e]) != generation % 2)
+          generation++;
+        lowest = 0;
+        highest = 0;
+        for (int w = 0; w < WINDOW_WRITES; w++) begin
+          if (write_done_cycle[w] < event_end_cycle[lane*MAX_EVENTS+e])
+            lowest = w + 1;
+          if (write_start_cycle[w] < first_word_cycle[lane*MAX_EVENTS+e])
+            highest = w + 1;
+        end
+        if (generation < lowest || generation > highest)
+          fail($sformatf("lane %0d event %0d (last hit at cycle %0d, first word at %0d) used the window of write %0d, allowed %0d to %0d",
+                         lane, e, event_end_cycle[lane*MAX_EVENTS+e], first_word_cycle[lane*MAX_EVENTS+e],
+                         generation, lowest, highest));
+      end
+      $display("lane %0d: %0d events, %0d window switches", lane, event_total[lane], generation);
+      if (generation != WINDOW_WRITES)
+        fail($sformatf("lane %0d switched windows %0d times for %0d writes", lane, generation, WINDOW_WRITES));
+    end
+
+    // events inside the lane for the whole write, whose window is free
+    in_flight = 0;
+    in_flight_new = 0;
+    writes_hit = 0;
+    for (int w = 0; w < WINDOW_WRITES; w++) begin
+      int found;
+      found = 0;
+      for (int lane = 0; lane < lane_count; lane++)
+        for (int e = 0; e < event_total[lane]; e++)
+          if (event_end_cycle[lane*MAX_EVENTS+e] < write_start_cycle[w] && first_word_cycle[lane*MAX_EVENTS+e] > write_done_cycle[w]) begin
+            found++;
+            if (int'(event_rewritten[lane*MAX_EVENTS+e]) != w % 2)
+              in_flight_new++;
+          end
+      in_flight += found;
+      if (found > 0)
+        writes_hit++;
+    end
+    $display("window writes with an event in a lane: %0d of %0d; %0d such events, %0d of them took the new window",
+             writes_hit, WINDOW_WRITES, in_flight, in_flight_new);
+    if (writes_hit != WINDOW_WRITES)
+      fail("a window write found no event in a lane");
+  endtask
+
+  // Place of the clear among three drops on consecutive cycles, from the counts read afterwards,
+  // or -1 where no place gives them
+  localparam int DROP_DELAYS = 16;
+  localparam int DROP_WRITE_LEAD = 7;
+  localparam int DROP_ROUNDS = 2;
+  string drop_places [4] = '{"with the first drop or before", "with the middle drop", "with the last drop",
+                             "after the last drop"};
+  bit write_open = 1'b0;
+
+  function automatic int drop_place(bit strip_middle, int strip_count, int other_count);
+    int middle;
+    int outer;
+    middle = strip_middle ? strip_count : other_count;
+    outer = strip_middle ? other_count : strip_count;
+    if (middle == 1 && outer == 2)
+      return 0;
+    if (middle == 1 && outer == 1)
+      return 1;
+    if (middle == 0 && outer == 1)
+      return 2;
+    if (middle == 0 && outer == 0)
+      return 3;
+    return -1;
+  endfunction
+
+  // Append an event of six anodes and six steering hits, all kept, then three dropped hits taken
+  // on consecutive cycles: a hit of one count between two of the other
+  task automatic add_drop_event(input int lane, input bit strip_middle);
+    int first;
+    first = hit_total[lane];
+    for (int h = 0; h < 6; h++) begin
+      hit_words[lane*MAX_HITS+first+2*h] = {1'b0, 2'd0, 5'(4 * h), 12'(300 + h), 12'(h)};
+      hit_words[lane*MAX_HITS+first+2*h+1] = {1'b0, 2'd2, 5'(h), 12'(20 + h), 12'(h)};
+    end
+    for (int h = 0; h < 3; h++) begin
+      bit strip_side;
+      strip_side = strip_middle ? h == 1 : h != 1;
+      hit_words[lane*MAX_HITS+first+12+h] = {h == 2, strip_side ? 2'd0 : 2'd3, 5'(25 + h), 12'(400 + h), 12'(h)};
+    end
+    event_words[lane*MAX_EVENTS+event_total[lane]] = {16'd15, 16'd0};
+    hit_total[lane] += 15;
+    event_total[lane]++;
+    hit_start[lane*(MAX_EVENTS+1)+event_total[lane]] = hit_total[lane];
+    word_start[lane*(MAX_EVENTS+1)+event_total[lane]] = word_total[lane];
+  endtask
+
+  // DROPS_L cleared while its counts are incremented, the dropped hits swept across the write.
+  // With drops on three consecutive cycles, the counts read afterwards give the cycle of the
+  // clear: with the first drop or before, with the middle one, with the last one, or after all.
+  // In the last-drop trials the count incremented in the clearing cycle must read 1 and the
+  // other 0, and in the middle-drop trials the middle count must read 1.
+  task automatic run_drops_clear();
+    int outcomes [2][4];
+    logic [31:0] data;
+    clear_case();
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int trial = 0; trial < 2 * DROP_ROUNDS * DROP_DELAYS; trial++) begin
+        add_side_event(lane, 0, 7);
+        add_reserved_event(lane, 2);
+        add_drop_event(lane, trial % 2 == 0);
+      end
+    apb_write(CTRL, ALL_LANES);
+    ready_mode = READY_HIGH;
+    gap_percent = 0;
+    foreach (outcomes[kind, place])
+      outcomes[kind][place] = 0;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      feed_limit[lane] = 0;
+      feed_on[lane] = 1'b1;
+    end
+
+    $display("phase counts against their clearing write, the hits delayed 0 to %0d cycles, %0d rounds", DROP_DELAYS - 1,
+             DROP_ROUNDS);
+    for (int step = 0; step < 2 * DROP_ROUNDS * DROP_DELAYS * LANES; step++) begin
+      int lane;
+      bit strip_middle;
+      int index;
+      int strip_count;
+      int other_count;
+      int place;
+      lane = step % LANES;
+      strip_middle = (step / LANES) % 2 == 0;
+      fork_delay = (step / (2 * LANES)) % DROP_DELAYS;
+
+      // earlier drops, so that neither count is 0 before the clear
+      feed_limit[lane] = source_event[lane] + 2;
+      while (source_event[lane] < feed_limit[lane])
+        @(posedge clk);
+      repeat (8) @(posedge clk);
+
+      // The write starts on a pclk edge, so the feed is delayed in clk cycles from the same edge.
+      // Delaying the write instead would move its clear in steps of two clk cycles.
+      index = source_event[lane];
+      fork_lane = lane;
+      write_open = 1'b1;
+      @(posedge pclk);
+      fork
+        begin
+          repeat (DROP_WRITE_LEAD) @(posedge pclk);
+          apb_write(DROPS + 16'(4 * fork_lane), 32'h0);
+          write_open = 1'b0;
+        end
+      join_none
+      repeat (fork_delay) @(posedge clk);
+      feed_limit[lane] = index + 1;
+      while (source_event[lane] <= index || write_open)
+        @(posedge clk);
+      repeat (8) @(posedge clk);
+      if (event_end_cycle[lane*MAX_EVENTS+index] - event_start_cycle[lane*MAX_EVENTS+index] != 14)
+        fail($sformatf("lane %0d: the 15 hits of a drop trial took %0d cycles", lane,
+                       event_end_cycle[lane*MAX_EVENTS+index] - event_start_cycle[lane*MAX_EVENTS+index] + 1));
+
+      apb_read(DROPS + 16'(4 * lane), data);
+      strip_count = int'(data[15:0]);
+      other_count = int'(data[31:16]);
+      place = drop_place(strip_middle, strip_count, other_count);
+      if (place < 0) begin
+        fail($sformatf("lane %0d: DROPS %h after a clear across drops of %s (hits delayed %0d cycles)", lane, data,
+                       strip_middle ? "other, strip, other" : "strip, other, strip", fork_delay));
+      end else begin
+        $display("lane %0d, hits delayed %0d cycles, drops %s: DROPS %h, clear %s", lane, fork_delay,
+                 strip_middle ? "other, strip, other" : "strip, other, strip", data, drop_places[place]);
+        outcomes[strip_middle][place]++;
+      end
+    end
+
+    for (int kind = 1; kind >= 0; kind--)
+      $display("drops %s: clear with the first drop or before %0d, with the middle %0d, with the last %0d, after %0d",
+               kind == 1 ? "other, strip, other" : "strip, other, strip",
+               outcomes[kind][0], outcomes[kind][1], outcomes[kind][2], outcomes[kind][3]);
+    foreach (outcomes[kind, place])
+      if (outcomes[kind][place] == 0)
+        fail($sformatf("drops %s: no clear %s", kind == 1 ? "other, strip, other" : "strip, other, strip",
+                       drop_places[place]));
+    wait_all_done("drops clear");
+    check_events_counter();
+  endtask
+
   // Sequencer
 
-  bit run_started = 1'b0;
+  string_queue_t test_names;
 
+  function automatic string_queue_t split_names(string text);
+    string_queue_t names;
+    string name;
+    name = "";
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.substr(i, i) == ",") begin
+        if (name.len() > 0)
+          names.push_back(name);
+        name = "";
+      end else
+        name = {name, text.substr(i, i)};
+    end
+    return names;
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": run_workload();
+      "random": run_random();
+      "full_rate": run_full_rate();
+      "disable": run_disable();
+      "registers": run_registers();
+      "directed": run_directed();
+      "latency": run_latency();
+      "reset_core": run_reset_core();
+      "reset_apb": run_reset_apb();
+      "reset_both": run_reset_both();
+      "irq": run_irq();
+      "window_write": run_window_write();
+      "drops_clear": run_drops_clear();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
+  // A list of tests runs in order, each after a fresh rst_n
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_list));
@@ -1815,104 +2168,25 @@ module czt_recon_tb;
       random_state = 1;
     if (case_list.len() == 0)
       case_list = test_name;
+    test_names = split_names(test_name);
     $display("run %s, case %s, seed %0d, clk %0.3f ns, pclk %0.1f ns with phase %0.2f ns",
              test_name, case_list, seed, clk_period_ns, PCLK_PERIOD_NS, pclk_phase_ns);
     power_on();
-    if (!(test_name inside {"workload", "random", "full_rate", "disable", "registers", "directed", "latency",
-                            "reset_core", "reset_apb", "reset_both", "irq"})) begin
-      fail({"unknown test ", test_name});
-      end_run();
+    foreach (test_names[i])
+      if (!(test_names[i] inside {"workload", "random", "full_rate", "disable", "registers", "directed", "latency",
+                                  "reset_core", "reset_apb", "reset_both", "irq", "window_write", "drops_clear"})) begin
+        fail({"unknown test ", test_names[i]});
+        end_run();
+      end
+    foreach (test_names[i]) begin
+      if (i > 0) begin
+        $display("phase rst_n before test %s", test_names[i]);
+        pulse_core_reset(RST_N_MIN_NS);
+        wait_core_ready();
+      end
+      run_test(test_names[i]);
     end
-    run_started = 1'b1;
-  end
-
-  // Each run in its own process
-  initial begin
-    wait (run_started);
-    if (test_name == "workload") begin
-      run_workload();
-      end_run();
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "random") begin
-      run_random();
-      end_run();
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "full_rate") begin
-      run_full_rate();
-      end_run();
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "disable") begin
-      run_disable();
-      end_run();
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "registers") begin
-      run_registers();
-      end_run();
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "directed") begin
-      run_directed();
-      end_run();
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "latency") begin
-      run_latency();
-      end_run();
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "reset_core") begin
-      run_reset_core();
-      end_run();
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "reset_apb") begin
-      run_reset_apb();
-      end_run();
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "reset_both") begin
-      run_reset_both();
-      end_run();
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "irq") begin
-      run_irq();
-      end_run();
-    end
+    end_run();
   end
 
   task automatic end_run();
