@@ -75,7 +75,8 @@
       "+test=reset_core +case=random +seed=5",
       "+test=reset_apb +case=random +seed=6",
       "+test=reset_both +case=random +seed=7",
-      "+test=irq"
+      "+test=window_write +case=window_write",
+      "+test=irq,drops_clear"
     ]
   },
   "spec": "doc/interface.rst",
