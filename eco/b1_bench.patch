@@ -10,15 +10,15 @@ B1 testbench: IRQ_MASK bit 8 and the hit-overflow status
  
    // Run-time watchdog
    localparam longint WATCHDOG_CYCLES = 200_000;
-@@ -109,6 +110,7 @@
-   // Run state
+@@ -110,6 +111,7 @@
  
+   typedef string string_queue_t [$];
    string test_name = "workload";
 +  bit b1_stepping = 1'b0;
    string case_list = "";
    string case_name = "";
    int unsigned seed = 1;
-@@ -1259,7 +1261,7 @@
+@@ -1364,7 +1366,7 @@
      apb_write(WINDOW, 32'h0123_0456);
      apb_check(WINDOW, 32'h0123_0456);
      apb_write(IRQ_MASK, 32'hFFFF_FFFF);
@@ -27,7 +27,7 @@ B1 testbench: IRQ_MASK bit 8 and the hit-overflow status
      apb_write(IRQ_MASK, 32'h0);
      apb_check(IRQ_MASK, 32'h0);
      apb_write(CTRL, 32'hFFFF_FFFF);
-@@ -1678,6 +1680,50 @@
+@@ -1774,6 +1776,50 @@
      check_events_counter();
    endtask
  
@@ -78,7 +78,15 @@ B1 testbench: IRQ_MASK bit 8 and the hit-overflow status
    // Interrupts from reserved-side hits
    task automatic run_irq();
      logic [31:0] data;
-@@ -1810,6 +1856,7 @@
+@@ -2154,6 +2200,7 @@
+       "irq": run_irq();
+       "window_write": run_window_write();
+       "drops_clear": run_drops_clear();
++      "overflow": run_overflow();
+       default: fail({"unknown test ", name});
+     endcase
+   endtask
+@@ -2163,6 +2210,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("case=%s", case_list));
      void'($value$plusargs("seed=%d", seed));
@@ -86,27 +94,13 @@ B1 testbench: IRQ_MASK bit 8 and the hit-overflow status
      random_state = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
      if (random_state == 0)
        random_state = 1;
-@@ -1819,7 +1866,7 @@
-              test_name, case_list, seed, clk_period_ns, PCLK_PERIOD_NS, pclk_phase_ns);
+@@ -2174,7 +2222,8 @@
      power_on();
-     if (!(test_name inside {"workload", "random", "full_rate", "disable", "registers", "directed", "latency",
--                            "reset_core", "reset_apb", "reset_both", "irq"})) begin
-+                            "reset_core", "reset_apb", "reset_both", "irq", "overflow"})) begin
-       fail({"unknown test ", test_name});
-       end_run();
-     end
-@@ -1914,6 +1961,14 @@
-       end_run();
-     end
-   end
-+
-+  initial begin
-+    wait (run_started);
-+    if (test_name == "overflow") begin
-+      run_overflow();
-+      end_run();
-+    end
-+  end
- 
-   task automatic end_run();
-     repeat (10) @(posedge clk);
+     foreach (test_names[i])
+       if (!(test_names[i] inside {"workload", "random", "full_rate", "disable", "registers", "directed", "latency",
+-                                  "reset_core", "reset_apb", "reset_both", "irq", "window_write", "drops_clear"})) begin
++                                  "reset_core", "reset_apb", "reset_both", "irq", "window_write", "drops_clear",
++                                  "overflow"})) begin
+         fail({"unknown test ", test_names[i]});
+         end_run();
+       end

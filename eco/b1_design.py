@@ -19,8 +19,9 @@ def main():
         # add the B1 pairing case to the directed run
         words = [word + ",sharing" if word.startswith("+case=") and "+test=directed" in words else word
                  for word in words]
+        # sign-off takes twelve runs at most, so the overflow test follows the irq test in its run
+        words = [word + ",overflow" if word.startswith("+test=irq") else word for word in words]
         runs.append(" ".join(words + ["+b1"]))
-    runs.append("+test=overflow +b1")
     design["bench"]["plusargs"] = runs
 
     arguments.target.write_text(json.dumps(design, indent=2) + "\n")
