@@ -201,9 +201,10 @@ exist yet is marked as not yet run.
      - minor
      - The interface specification states each outcome (set wins, the window
        is sampled per event, strips do not wrap, depth clamps to 63).
-     - ``+test=irq`` (set against clear), ``+test=directed +case=addback``
-       (strips 31 and 0), ``+test=directed +case=depth``. A window write in
-       mid-event and a count against its clearing write are not yet run.
+     - ``+test=irq,drops_clear`` (set against clear, and both counts against
+       their clearing write), ``+test=window_write +case=window_write``
+       (window writes in traffic), ``+test=directed +case=addback`` (strips
+       31 and 0), ``+test=directed +case=depth``
    * - DR-24
      - The effect and minimum length of each reset are not stated.
      - minor
@@ -297,6 +298,6 @@ exist yet is marked as not yet run.
      - serious
      - Two pulses a lane, ``drop_strip`` and ``drop_other``, both counted in
        A0. The B1 status is set from ``drop_strip`` only.
-     - ``+test=directed +case=limits`` for the counts, and ``+test=overflow``
-       on the B1 RTL (``make b1_bench``), in which steering drops leave the
-       status clear
+     - ``+test=directed +case=limits`` for the counts, and the overflow test
+       in ``+test=irq,drops_clear,overflow`` on the B1 RTL
+       (``make b1_bench``), in which steering drops leave the status clear
