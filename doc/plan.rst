@@ -971,13 +971,21 @@ needs:
   ``IRQ_STATUS`` and ``IRQ_MASK``, which have live bits in A0, so their address
   decode exists. The interrupt output, its mask register and a live source
   (the reserved-side hit) exist in A0.
-* A cluster of spare cells is placed after global placement next to each
-  lane's commit loop and one next to the status and interrupt logic, four in
-  all, with their inputs tied. Each holds 4 reset scan flops (``sdfrtp``),
-  6 NAND2, 6 NOR2, 4 inverters, 4 MUX2, 4 AOI21, 4 OAI21, 2 AND2, 2 OR2 and
-  4 antenna diodes. Spare flops are clocked from their local leaf and stitched
-  into a chain in A0 with D tied, so B1 changes neither the clock tree nor the
-  chain order. Spare cells count toward the utilization.
+* Spare clusters are placed after global placement, seven in all, with their
+  inputs tied. Each lane has one at the centre of its ranking stage (8 MUX2 of
+  size 2, 8 NAND2, 4 AOI21, 4 NOR2, 4 inverters) and one at the centre of its
+  commit loop (4 reset scan flops, 8 MUX2 of size 2, 4 MUX2, 8 AOI21, 6 NAND2,
+  6 NOR2, 4 inverters, 4 OAI21, 2 AND2, 2 OR2). The status cluster (4 reset scan
+  flops, 6 NAND2, 6 NOR2, 6 inverters, 6 MUX2, 4 AOI21, 4 OAI21, 2 AND2, 4 OR2)
+  stands at read-data bit 8 of the register file, since B1's status read must
+  pass through it within one cycle. Every cluster also holds 4 antenna diodes.
+  Spare flops are clocked from their local leaf and stitched into a chain in A0
+  with D tied, so B1 changes neither the clock tree nor the chain order. Spare
+  cells count toward the utilization.
+* Nothing in A0 reads the loop's shared flags, so placement would leave them
+  near the ranking stage that loads them, up to 1.1 mm from the loop cluster.
+  Placement therefore moves each flag and the cell that holds its value beside
+  the loop cluster before legalization.
 * B1 wires that break an antenna rule are mended with the spare diodes or by a
   move to a higher metal, never with new cells.
 

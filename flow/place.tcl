@@ -117,7 +117,16 @@ set status {u_regfile\W.*(irq|status)}
 if {[centre_of $status] eq ""} {
   set status {u_regfile\W}
 }
-add_spare_cluster spare_status status [centre_of $status] [clock_net_of $status]
+
+# Put the status cluster at read-data bit 8
+# B1's status read passes through this cluster within one cycle of the read, and the status logic
+# itself has a whole cycle to spare, so the cluster stands at the register rather than among the
+# status registers.
+set status_centre [centre_of {u_regfile\W+response_rdata\\?\[8\\?\]\$}]
+if {$status_centre eq ""} {
+  set status_centre [centre_of $status]
+}
+add_spare_cluster spare_status status $status_centre [clock_net_of $status]
 
 # Sort the flops by clock domain
 # The timer follows each clock through its gates to the flops.
@@ -144,6 +153,65 @@ proc driver_of {net} {
     set net [[$driver findITerm A] getNet]
   }
   return ""
+}
+
+# Name the gates that feed an input of a cell and drive nothing else
+proc private_inputs {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set driver ""
+    set loads 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] } elseif {[$other isInputSignal]} { incr loads }
+    }
+    if {$driver ne "" && $loads == 1 && [$driver findITerm CLK] eq "NULL"} {
+      lappend found $driver
+    }
+  }
+  return $found
+}
+
+# Move the loop's shared flags beside the loop cluster
+# Nothing in A0 reads these flags, so global placement leaves them near the ranking stage that loads
+# them, up to 1.1 mm from the loop cluster whose spare gates B1 connects to them. Each flag, the
+# gate that drives its data and the gates that feed only that one are moved below the cluster,
+# and legalization places them.
+set row_height [ord::microns_to_dbu 2.72]
+set column_width [ord::microns_to_dbu 8.0]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lassign [[$block findInst spare_lane${lane}_loop_tie] getLocation] x y
+  set pattern [format {lane\\?\[?%d\\?\]?\W.*u_match\W+u_loop\W+cathode_shared\\?\[\d+\\?\]$} $lane]
+  set index 0
+  set moved 0
+  foreach net [$block getNets] {
+    if {![regexp $pattern [$net getName]]} { continue }
+    set flag ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm D] ne "NULL"} { set flag [$iterm getInst] }
+    }
+    if {$flag eq ""} {
+      error "place: no flop drives [$net getName]"
+    }
+    set cells [list $flag]
+    set holder [driver_of [[$flag findITerm D] getNet]]
+    if {$holder ne ""} {
+      lappend cells $holder {*}[private_inputs $holder]
+    }
+    set flag_x [expr {$x + ($index % 2) * 4 * $column_width}]
+    set flag_y [expr {$y - (1 + $index / 2) * $row_height}]
+    set column 0
+    foreach cell $cells {
+      $cell setLocation [expr {$flag_x + $column * $column_width}] $flag_y
+      incr column
+      incr moved
+    }
+    incr index
+  }
+  puts "place: moved $index shared flags of lane $lane and their $moved cells beside its loop cluster"
+  if {$index != 6} {
+    error "place: lane $lane has $index shared flags, not 6"
+  }
 }
 
 # Find the first stages of the synchronizers
