@@ -35,3 +35,39 @@ b1_cases: $(B1_TREE)/design.json
 b1_bench: b1_cases
 	python3 -m pytest -q -k "not case_files" -p no:cacheprovider $(B1_TREE)/model/test_model.py
 	cd $(B1_TREE) && BUILD_DIR=$(abspath $(B1_DIR)/bench) tb/run.sh
+
+# B1 layout, a metal-only change of the routed A0 database
+B1_A0_DIR ?= $(BUILD)/layout
+B1_LAYOUT_DIR ?= $(B1_DIR)/layout
+B1_EQUIV_DIR ?= $(B1_DIR)/eq_layout
+
+# Options of the router beyond OpenROAD's own that keep its antenna cure to metal, set by the
+# tool's make include
+B1_ROUTE_ARGS ?=
+
+.PHONY: b1_layout b1_equiv b1_timing
+
+b1_layout: $(B1_LAYOUT_DIR)/7_b1.odb
+
+# List the pin connections of both changes from the A0 netlist
+$(B1_LAYOUT_DIR)/b1_edits.txt: $(B1_A0_DIR)/6_eco.v $(B1_A0_DIR)/6_eco.def eco/b1_edits.py
+	mkdir -p $(B1_LAYOUT_DIR)/logs
+	python3 eco/b1_edits.py --netlist $< --def $(B1_A0_DIR)/6_eco.def --liberty $(CELL_LIB_SLOW) --out $@ \
+	  2>&1 | tee $(B1_LAYOUT_DIR)/logs/b1_edits.log
+
+# Reconnect the spare cells and reroute the touched nets
+$(B1_LAYOUT_DIR)/7_b1.odb $(B1_LAYOUT_DIR)/7_b1.def $(B1_LAYOUT_DIR)/7_b1.v &: $(B1_A0_DIR)/6_eco.odb \
+  $(B1_LAYOUT_DIR)/b1_edits.txt eco/b1_layout.tcl flow/setup.tcl
+	LAYOUT_DIR=$(B1_A0_DIR) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_VIEWS=$(LAYOUT_VIEWS) B1_LAYOUT_DIR=$(B1_LAYOUT_DIR) \
+	  B1_ROUTE_ARGS="$(B1_ROUTE_ARGS)" B1_EDITS=$(B1_LAYOUT_DIR)/b1_edits.txt $(LAYOUT_CMD) eco/b1_layout.tcl 2>&1 | tee $(B1_LAYOUT_DIR)/logs/b1_layout.log
+
+# Prove the routed B1 netlist equal to the patched RTL
+b1_equiv: $(B1_LAYOUT_DIR)/7_b1.v b1_synth
+	mkdir -p $(B1_EQUIV_DIR)
+	THREADS=$(THREADS) EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) $(EQUIV_CMD) $< \
+	  $(B1_SYNTH_DIR)/stages $(B1_SYNTH_DIR)/rtl.f $(LANES) $(CELL_LIB_SLOW) "$(MACRO_LIBS)" $(B1_EQUIV_DIR) \
+	  2>&1 | tee $(B1_EQUIV_DIR)/equiv.log
+
+# Extract and time the B1 layout, one corner a session
+b1_timing: $(B1_LAYOUT_DIR)/7_b1.odb
+	$(MAKE) timing_report LAYOUT_DIR=$(B1_LAYOUT_DIR) TIMING_STAGE=7_b1
