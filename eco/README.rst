@@ -22,9 +22,15 @@ applies the patches to a copy.
      - ``b1`` setting of the reference model, the ``sharing`` case and the
        ``--b1`` option of the case generator, and the model tests of B1
    * - ``b1_bench.patch``
-     - ``+b1`` plusarg and the ``overflow`` run of the testbench
+     - ``+b1`` plusarg and the ``overflow`` test of the testbench
    * - ``b1_design.py``
      - writes the B1 ``design.json`` (B1 bench runs)
+   * - ``b1_edits.py``
+     - finds the connection points of both changes in the routed A0 netlist
+       and writes the list of pin connections
+   * - ``b1_layout.tcl``
+     - makes the connections on the routed A0 database and routes the
+       touched nets again
    * - ``b1.mk``
      - make targets of B1
 
@@ -76,16 +82,36 @@ The targets work on ``build/b1/tree``, a copy of ``rtl/``, ``tb/`` and
      - writes every test case from the B1 model into ``build/b1/tree/tests/cases``
    * - ``b1_bench``
      - runs the B1 model tests and every bench run of the B1 ``design.json``
+   * - ``b1_layout``
+     - writes ``7_b1.odb``, ``7_b1.def`` and ``7_b1.v`` into
+       ``build/b1/layout`` from the routed A0 database in ``B1_A0_DIR``
+       (``build/layout`` by default)
+   * - ``b1_equiv``
+     - proves ``7_b1.v`` equal to the patched RTL, in ``build/b1/eq_layout``
+   * - ``b1_timing``
+     - extracts and times ``7_b1`` at the slow and the fast corner, one
+       corner a session
+
+The B1 ``design.json`` keeps the twelve bench runs of A0 and adds ``+b1`` to
+each. The directed run also takes the ``sharing`` case, and the overflow test
+runs after the interrupt tests in one run (``+test=irq,drops_clear,overflow
++b1``), since sign-off takes at most twelve runs.
+
+While a rebuild of A0 may be running, copy ``6_eco.odb``, ``6_eco.def`` and
+``6_eco.v`` into a folder of their own and give it as ``B1_A0_DIR``, so that
+the B1 targets never read a database that is being written::
+
+   mkdir -p build/b1/a0 && cp -a build/layout/6_eco.* build/b1/a0/
+   make b1_layout b1_equiv b1_timing B1_A0_DIR=build/b1/a0
 
 Gate counts
 ===========
 
 The specification's bound of 30 gates is read for each copy of the changed
-logic, so the pairing change is counted per lane. The counts below come from
-a trial ECO on the synthesized A0 netlist: the changes were built from new
-cells of the kinds that the spare clusters hold, with every other cell left as
-it is and only input pins moved. The equivalence check proved the changed
-netlist equal to the patched RTL.
+logic, so the pairing change is counted per lane. The counts below are those
+of the change on the routed A0 database of commit ``9b103ce``
+(``make b1_layout``), built from spare cells alone, with every other cell left
+as it is and only pins reconnected.
 
 .. list-table::
    :header-rows: 1
@@ -97,40 +123,177 @@ netlist equal to the patched RTL.
      - Copies
      - Total
    * - charge-sharing pairing
-     - 24 gates: 12 MUX2, 6 AOI21, 6 NAND2
+     - 24 gates: 12 MUX2, 6 AOI21, 6 NAND2 (25 in lane 0, with 13 MUX2)
      - 0
      - 3 (one a lane)
-     - 72 gates, no flop
+     - 73 gates, no flop
    * - hit-overflow status
-     - 14 gates: 4 MUX2, 4 INV, 2 AOI21, 2 OR2, 1 NAND2, 1 NOR2
+     - 12 gates: 3 AOI21, 3 MUX2, 2 OR2, 2 NAND2, 1 NOR2, 1 INV
      - 2
      - 1
-     - 14 gates, 2 flops
+     - 12 gates, 2 flops
 
 Each lane needs, for each cathode column, two gates for the validity gate
 (NAND2 and MUX2), one for the column retire (MUX2 with a tied input) and one
-for the clearing of the shared flag (AOI21 on the hold term of the flag
+for the clearing of the shared flag (AOI21 on the hold enable of the flag
 register). The last-of-event flag needs no gate of its own, since it reads the
-column-retire net. Both changes fit the bound of 30 gates for each copy.
+column-retire net. Where repair has left an inverted copy of a column pick
+that also feeds other logic, that copy gets an inverted column retire of its
+own, one more MUX2 (lane 0, column 5, on the database of commit ``9b103ce``).
+The overflow status takes two OR2 for the set, an AOI21
+and a MUX2 for the status register, a MUX2 for the mask register, an AOI21
+and an INV for the interrupt, and an AOI21 and two NAND2 for read-data bit 8.
+The read selects of the status and mask registers are not carried by single
+nets in A0, so each is made from two (a NOR2 and a MUX2). Both changes fit the
+bound of 30 gates for each copy.
 
 A full synthesis of the patched RTL restructures far more than the change
-(85,947 cells of A0 against 85,855 of B1, with about 2,000 cells of the lane-0
-loop replaced), so it gives the flop count (two more, both in the register
+(87,823 cells of A0 against 88,742 of B1 at commit ``a1c94f1``), so it gives
+the flop count (20,889 registers against 20,887, both new ones in the register
 file) but not the gate count.
 
 Spare cells
 ===========
 
-Each spare cluster of A0 holds 6 NAND2, 6 NOR2, 4 INV, 4 MUX2, 4 AOI21,
-4 OAI21, 2 AND2, 2 OR2, 4 scan flops and 4 antenna diodes. The status cluster
-covers the overflow status, with no INV, MUX2 or OR2 left over. A lane cluster
-does not cover the pairing change, which needs 12 MUX2 and 6 AOI21. Without
-them the validity gate takes three gates and the column retire and the flag
-clearing two each, so a lane would need at least 34 gates.
+Placement adds two spare clusters to each lane and one to the register
+file (``spare_clusters`` in ``flow/setup.tcl``). Each lane has a rank cluster
+at the centre of its ranking stage and a loop cluster at the centre of its
+commit loop. The status cluster is placed at read-data bit 8
+(``response_rdata[8]``) of the register file, because B1's status read passes
+through it within the cycle of the read, while the status logic has a whole
+cycle to spare. Gate inputs are tied low and flop resets high. The spare
+flops are clocked from a leaf of the logic they serve and are stitched into
+the scan chains, so a metal change alters neither the clock tree nor the
+chains.
 
-The changes have not yet been made on the routed A0 database, so the setup
-slack of the retire path with them is not known. In the routed A0 placement a
-lane's spare cluster lies at the centre of its match unit, while the loop's
-cells spread over about 1 mm. The new column-retire nets would be about
-300 um long, each driven by a MUX2 of the smallest size into seven loads, and
-the nets to the loop's shared-flag registers up to 900 um.
+Nothing in A0 reads the loop's shared flags (``cathode_shared``), so global
+placement would leave them near the ranking stage that loads them, up to
+1.1 mm from the loop cluster. Placement therefore moves each flag, the gate
+that drives its data and the gates that feed only that gate below the loop
+cluster before legalization (``flow/place.tcl``). On the database of commit
+``9b103ce`` every flag lies within 33 um of the centre of its loop cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 42 18 18
+
+   * - Cluster
+     - Copies
+     - Cells
+     - Used by B1
+     - Left
+   * - rank
+     - 3
+     - 8 MUX2 (x2), 8 NAND2, 4 AOI21, 4 NOR2, 4 INV, 4 diodes
+     - 6 MUX2 (x2), 6 NAND2
+     - 16 gates, 4 diodes
+   * - loop
+     - 3
+     - 4 scan flops, 8 MUX2 (x2), 4 MUX2, 8 AOI21, 6 NAND2, 6 NOR2, 4 INV,
+       4 OAI21, 2 AND2, 2 OR2, 4 diodes
+     - 6 MUX2 (x2), 6 AOI21, and one MUX2 in lane 0
+     - 32 gates (31 in lane 0), 4 flops, 4 diodes
+   * - status
+     - 1
+     - 4 scan flops, 6 NAND2, 6 NOR2, 6 INV, 6 MUX2, 4 AOI21, 4 OAI21, 2 AND2,
+       4 OR2, 4 diodes
+     - 3 AOI21, 3 MUX2, 2 OR2, 2 NAND2, 1 NOR2, 1 INV, 2 flops
+     - 26 gates, 2 flops, 4 diodes
+
+Spare cells count within the utilization of A0, and their names
+(``spare_lane<L>_rank_<cell>_<n>``, ``spare_lane<L>_loop_<cell>_<n>`` and
+``spare_status_<cell>_<n>``) are the only names of A0 cells that the B1 script
+relies on besides those that synthesis keeps.
+
+Routed B1
+=========
+
+``make b1_layout`` makes both changes on the routed A0 database
+(``6_eco.odb``) without adding, removing, moving or resizing a cell, so every
+layer through li1 stays as it is in A0. It runs in two steps.
+
+``b1_edits.py`` reads the routed A0 netlist and DEF and lists the pin
+connections. It finds each point from names that synthesis keeps (the
+``col_pick`` nets, the flag, adjacency and candidate registers, the write
+data and drop registers, the interrupt and read-data registers) and follows
+repair buffers from there. Points that synthesis and repair build in several
+ways are found by their function in a random simulation of the netlist, with
+every register as a free input: the commit enable (``full`` and the lane's
+credit), the load enable of each shared flag, the write strobes of
+``IRQ_STATUS`` and ``IRQ_MASK``, and the read selects of both registers (the
+change in read data that the lane-0 status and mask bits make). The script
+stops with a message if a point is missing, a gate feeds both kinds of
+register, or a cluster runs out of a cell kind. Where a net has buffered
+copies, each spare gate takes the copy that is driven nearest to it.
+
+``b1_layout.tcl`` then starts an incremental global route, makes the
+connections (clearing and restoring the ``dont_touch`` flag on the spare
+cells and their tie nets), removes the wires of every net whose pins changed,
+ends the incremental route and routes in detail on met1 to met4. The
+router's antenna repair must use metal jumpers alone, since a diode would
+change the front-end layers. ``B1_ROUTE_ARGS`` carries the router's option
+for that, and the tools' make include sets it. Without it the router cured
+one of 32 antenna faults with a diode on the first trial. The script
+then checks antennas, counts the spare cells used and left in each cluster,
+and stops without writing anything if any cell was added, removed, moved or
+resized.
+
+The new flops are the spare flops of the status cluster. Their resets are
+connected to the reset net of ``irq_status[0]``, and their clock and scan
+connections stay as placement made them.
+
+Note that the loop's shared-flag registers are used for the first time in
+B1, and both the flag's clearing and the column retire reach them within one
+cycle. The timing of B1 therefore depends on the A0 placement keeping them
+beside the loop cluster.
+
+Results on the final A0 database
+================================
+
+The third routed trial (runs record "B1 routed trials") made both changes on
+the A0 database of commit ``9b103ce`` from 87 spare cells, with no cell added,
+removed, moved or resized. Its figures against that A0 are below, timed with
+the flow's own extraction and timer, one corner a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - A0
+     - B1
+   * - Setup WNS at ss, max rules (ns)
+     - +0.400
+     - +0.021
+   * - Setup WNS at ff, min rules (ns)
+     - +3.07
+     - +3.03
+   * - Hold WNS at ff, min rules (ns)
+     - +0.094
+     - +0.094
+   * - Router violations, antenna violations
+     - 0, 0
+     - 0, 0
+   * - Wire length (um)
+     - 6,202,131
+     - 6,250,107
+   * - Equivalence with the patched RTL
+     - not equivalent (control)
+     - equivalent
+   * - Layers through li1 against A0
+     - (reference)
+     - no difference
+
+B1 meets setup and hold in the flow's timer, but its setup margin at the slow
+corner is thin. The worst endpoint is an A0 register of the register file
+(``other_drops[1][13]``), not a B1 gate. The read selects of ``IRQ_STATUS``
+and ``IRQ_MASK`` are taken from nets of the APB address decode, and since the
+status cluster stands at read-data bit 8 each of those nets now carries a
+branch of 350 to 410 um to it. One of them is driven by an A0 NAND2 of size 1,
+and the worst path through it lost 1.58 ns. The tightest paths of the change
+itself reach lane 2's last-of-event flag (+0.102 ns) and read-data bit 8
+(+0.233 ns).
+
+B1 has no sign-off configuration or run of its own yet, so it is not signed
+off. On the same A0 database sign-off's extraction gave +0.589 ns of setup and
++0.092 ns of hold.
