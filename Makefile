@@ -97,7 +97,7 @@ signoff: gds
 	$(MAKE) scan_sim xcheck
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/czt_recon; verdict=$$?; \
-	  $(MAKE) layout_check scan_sim xcheck clock_report CLOCK_STAGE=6_eco && exit $$verdict
+	  $(MAKE) layout_check scan_sim xcheck sram_capture clock_report CLOCK_STAGE=6_eco && exit $$verdict
 
 # Judge the routed layout: illegal macros, unconnected supplies, unrouted nets, router
 # violations, antennas and negative slack. Unconstrained endpoints and exceptions that match
