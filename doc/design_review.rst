@@ -95,8 +95,9 @@ exist yet is marked as not yet run.
      - Pin sides come from the LEF. Every macro edge with pins, tie-offs
        included, faces a channel of at least 60 um.
      - Floorplan check (``make layout_check``) in CI. On the final layout,
-       global routing's tightest area is 113% at the south-west corner of
-       lane 1's gain map (run record "Slew closure on the final layout")
+       global routing's tightest area is 112% at the south-west corner of
+       lane 1's gain map (layout of 9b103ce, run record "Whole sign-off on
+       the final layout")
    * - DR-11
      - The pairing change needs 12 new cells a lane, 48 at four lanes, against
        30 gates a change.
@@ -111,8 +112,9 @@ exist yet is marked as not yet run.
        change can neither resize nor buffer.
      - serious
      - The A0 retire path keeps at least 0.7 ns of setup slack.
-     - Retire path at the slow corner on the final route: 1.88 ns of slack
-       (run record "Final routed database")
+     - Retire path (the loop's candidate registers) at the slow corner on
+       the final layout of 9b103ce: +1.636 ns in A0, +0.209 ns in B1 at
+       worst (lane 2), in the flow's timer (run record "B1 routed trials")
    * - DR-13
      - A loop that stops on a fixed count ends before a shared cathode's
        second pairing, and a B1 status fed from the lanes needs a 3 mm new
@@ -121,7 +123,13 @@ exist yet is marked as not yet run.
      - The loop stops only on an empty mask or four pairings, pick nets and
        flags are kept, drop pulses reach the register file, reserved bits sit
        in live registers, and spare clusters hold diodes and chained flops.
-     - Trial B1 ECO on the first routed A0 database (not yet run)
+     - Three routed B1 trials from spare cells alone (run record "B1 routed
+       trials"). The first, on the placement of a1c94f1, missed setup by
+       6.63 ns, since the shared flags lay up to 1.1 mm from their spare
+       cells. With the flags and read-data bit 8 placed beside their
+       clusters (9b103ce), B1 meets setup with +0.021 ns and hold with
+       +0.094 ns in the flow's timer, with no router or antenna fault, and
+       is proved equal to the patched RTL. B1 has no sign-off run yet
    * - DR-14
      - The last scan load leaves the bridge's request high, and when
        ``test_mode`` falls the core runs an access on a scan-loaded address.
@@ -204,7 +212,9 @@ exist yet is marked as not yet run.
      - ``+test=irq,drops_clear`` (set against clear, and both counts against
        their clearing write), ``+test=window_write +case=window_write``
        (window writes in traffic), ``+test=directed +case=addback`` (strips
-       31 and 0), ``+test=directed +case=depth``
+       31 and 0), ``+test=directed +case=depth``. A clear that wins over an
+       increment in its cycle looks at the ports like a write that lands a
+       cycle later, which the specification leaves free, so no run catches it
    * - DR-24
      - The effect and minimum length of each reset are not stated.
      - minor
@@ -218,8 +228,9 @@ exist yet is marked as not yet run.
      - minor
      - The flow leaves ``scan_en`` free, and capture is stated not to be a
        signed-off mode.
-     - Hold in ``shift`` at the fast corner in the first sign-off (not yet
-       run)
+     - Hold in ``shift`` at the fast corner in the whole sign-off of
+       883e49c: +0.092 ns, on ``scan_in[15]`` into chain 15 (run record
+       "Whole sign-off on the final layout")
    * - DR-26
      - A design that takes 14 cycles from a commit to its interaction passes
        every check, and the commit is not visible at the ports.
@@ -244,7 +255,11 @@ exist yet is marked as not yet run.
      - minor
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from ``pclk``
        registers.
-     - APB port paths of the first sign-off (not yet run)
+     - APB port paths in the whole sign-off of 883e49c: the worst setup
+       slack of any path, APB inputs included, is +0.589 ns at ss, every
+       output has at least +2.342 ns of setup at ss, and ``apb_pslverr`` has the worst
+       output hold, +0.326 ns at ff (run record "Whole sign-off on the final
+       layout")
    * - SR-1
      - A corrected interaction that meets a busy merge has nowhere to wait,
        since the correction unit never stalls.
@@ -265,9 +280,9 @@ exist yet is marked as not yet run.
        the rising edge, so that hold repair pads these paths.
      - ``make sram_capture``. Before the hold views it failed at the fast
        corner by 0.060 ns on lane 1's gain-and-offset RAM. On the final
-       layout after the ECO stage it passes with +0.022 ns at the fast corner
-       and +0.252 ns at the slow one (run record "Slew closure on the final
-       layout")
+       layout of 9b103ce after the ECO stage it passes with +0.033 ns at the
+       fast corner and +0.281 ns at the slow one (run record "Whole sign-off
+       on the final layout")
    * - SR-3
      - In B1 a shared cathode can pair with an anode strip that is not
        adjacent to it.

@@ -18,6 +18,10 @@ three-lane main       97d98c3  3      route         +0.247 SO  0 SO  +0.077 SO  
 first whole sign-off  f92d13d  3      route         +0.748 SO  0 SO  +0.123 SO  n/a       0 SO      3,749,040   First whole sign-off
 ECO with hold views   40ebc42  3      eco, stopped  +0.054 GR  0 GR  -0.060 GR  n/a       15 to 85  3,757,384   ECO stage on the routed database
 final route           40ebc42  3      route         +0.411 SO  0 SO  +0.117 SO  n/a       0 SO      3,757,384   Final routed database
+slew closure          acb5de2  3      eco           +0.418 SO  0 SO  +0.100 SO  1,218     0         3,760,993   Slew closure on the final layout
+whole sign-off 1      a1c94f1  3      eco           +0.418 SO  0 SO  +0.100 SO  1,218     0 SO      3,760,993   Whole sign-off on the final layout
+B1 placement          9b103ce  3      eco           +0.589 SO  0 SO  +0.092 SO  998       0         3,762,816   B1 routed trials
+whole sign-off 2      883e49c  3      eco           +0.589 SO  0 SO  +0.092 SO  998       0 SO      3,762,816   Whole sign-off on the final layout
 ====================  =======  =====  ============  =========  ====  =========  ========  ========  ==========  ====================================================
 
 The trial routing and the three-lane trial ran on working trees over the commits named, which
@@ -26,4 +30,7 @@ global route that detailed routing started from. Every detailed route of the rou
 with no violation. The ECO run with the SRAM hold views did not converge: its detailed routing
 swung between 15 and 85 violations for over 20 minutes and was stopped. A second run of the same ECO
 on a copy of the final route converged in three rounds (runs record "SRAM read-capture margin").
-The final route is the database that CI rebuilds and judges.
+The B1 trials are not rows here, since they change no A0 figure, and their record gives
+them. Whole sign-off 2 read the layout built from the flow files of 9b103ce, which 883e49c
+leaves unchanged. CI in a fresh clone of a937369 rebuilt a byte-identical ``6_eco`` DEF, and
+that layout is the database that CI judges.

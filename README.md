@@ -10,35 +10,40 @@ three lanes, the lane count whose synthesized size comes nearest the planned 90,
 
 ![Routed layout of czt_recon](runs/czt_recon.png)
 
-**The design is not signed off.** The last whole sign-off run, its open items and the B1
-stepping's state are listed below and in signoff/pending.
+**The design is signed off.** The whole sign-off run of commit 883e49c, in both modes at three
+corners on the routed database after the ECO stage, ended SIGNOFF PASS with nothing pending (run
+record "Whole sign-off on the final layout"). The B1 stepping is routed but not yet signed off.
 
 ## Targets and results
 
 Each figure names the run and commit that made it (runs/README.rst lists the runs). Figures
-through an SRAM rest on the kit's typical-only abstract views and are estimates.
+through an SRAM rest on the kit's typical-only abstract views and are estimates. The layout of
+the last run was built from the flow files of 9b103ce, which 883e49c leaves unchanged.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 104 MHz (9.615 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns uncertainty | +0.411 ns worst setup slack, both modes | final route, 40ebc42 |
-| Hold | at the fast corner too, 50 ps uncertainty | +0.117 ns worst hold slack, every corner and mode | final route, 40ebc42 |
-| APB clock | 50 MHz, asynchronous to the core clock | 20 ns; crossings bounded by 9.6 ns maximum delays; crossing check passed on the synthesized netlist | early synthesis, d20c206 |
-| Modes | `func`, and `shift` at 25 MHz | both timed at three corners, 45 of 45 slack items | final route, 40ebc42 |
-| Hit inputs | 3.8 ns, west edge | budgets pass the sdc check; 102 pins on the west edge | first whole sign-off, f92d13d; final route |
-| Interaction output | 4.8 ns, east edge | budgets pass; 66 pins at the east edge's centre | same |
-| APB | 9 ns in and out, north edge, with the scan pins | budgets pass; 124 pins on the north edge | same |
-| Outline | about 1.3:1 at 58% starting utilization | core 2866.72 x 2205.92 um (1.30), 58.0% at the start, 59% routed | final route, 40ebc42 |
-| Layers | signals met1 to met4, power met4 and met5 | no signal above met4, no strap above met5 | final route, 40ebc42 |
-| Static IR drop | 3% per rail, each SRAM at 6 mW | 0.34% (6.0 mV), fed at the strap ends on the block edges, at 103.3 mW on the workload | final route, 40ebc42 (sign-off subset) |
-| Throughput | one event every 16 cycles a lane | 16.000 cycles per event at `out_data` | bench workload run, 40ebc42 |
-| Commit to interaction | at most 10 cycles | 9 cycles by design, checked by two RTL assertions | bench, 40ebc42 |
-| Size | about 90,000 cells, 14 SRAM macros at four lanes | 87,823 synthesized cells at three lanes, 11 SRAM macros | final route, 40ebc42 |
-| Scan | full scan, 16 chains, clock gating | 16 chains, 20,887 flops, shift simulation passes | final route, 40ebc42 |
-| Clock tree | a designed tree; port registers near the mean arrival | 5.36 ns insertion at ss, 0.63 ns skew, port registers within 0.27 ns of the mean, 134.6 ps clock slew at tt | final route, 40ebc42 (sign-off subset) |
-| Gate-level, proofs, crossings | sign-off's gatesim, rtl, equiv, structure, crossings | all pass | final route, 40ebc42 (sign-off subset) |
-| DRC, LVS | clean | clean | first whole sign-off, f92d13d |
-| Slew and capacitance | Liberty's and the SDC's limits | 39 slew misses at ss (worst 2.325 ns against 1.5 ns), 2 at tt, 2 capacitance misses | final route, 40ebc42 (sign-off subset) |
-| B1 stepping | metal-only, each change within 30 gates, signed off | RTL patches and a trial on the synthesized netlist (24 gates a lane and 14 gates with 2 flops, no new flop for pairing); no routed ECO yet | B1 trial, 40ebc42 |
+| Core clock, setup | 104 MHz (9.615 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns uncertainty | +0.589 ns worst setup slack, both modes | whole sign-off 2, 883e49c |
+| Hold | at the fast corner too, 50 ps uncertainty | +0.092 ns worst hold slack, every corner and mode | whole sign-off 2, 883e49c |
+| APB clock | 50 MHz, asynchronous to the core clock | 20 ns; crossings bounded by 9.6 ns maximum delays; crossing check passes | whole sign-off 2, 883e49c |
+| Modes | `func`, and `shift` at 25 MHz | both timed at three corners, 45 of 45 slack items | whole sign-off 2, 883e49c |
+| Hit inputs | 3.8 ns, west edge | budgets pass the sdc and slack checks; 102 pins on the west edge | whole sign-off 2, 883e49c |
+| Interaction output | 4.8 ns, east edge | +2.342 ns worst output setup; 66 pins at the east edge's centre | whole sign-off 2, 883e49c |
+| APB | 9 ns in and out, north edge, with the scan pins | budgets pass; +0.326 ns worst output hold (`apb_pslverr`, ff); 124 pins on the north edge | whole sign-off 2, 883e49c |
+| Outline | about 1.3:1 at 58% starting utilization | core 2866.72 x 2205.92 um (1.30), 58.0% at the start, 58.4% placed, 60% after the ECO stage | whole sign-off 2, 883e49c |
+| Layers | signals met1 to met4, power met4 and met5 | no signal above met4, no strap above met5 | whole sign-off 2, 883e49c |
+| Static IR drop | 3% per rail, each SRAM at 6 mW | 0.33% (5.93 mV), fed at the strap ends on the block edges | whole sign-off 2, 883e49c |
+| Power | (estimate) | 103.5 mW on the workload at tt, 81.1 mW of it in the SRAMs | whole sign-off 2, 883e49c |
+| Throughput | one event every 16 cycles a lane | 16.000 cycles per event at `out_data` | whole sign-off 2, 883e49c |
+| Commit to interaction | at most 10 cycles | 9 cycles by design, checked by two RTL assertions; 47 cycles from the end of an event | whole sign-off 2, 883e49c |
+| Size | about 90,000 cells, 14 SRAM macros at four lanes | 87,812 synthesized cells at three lanes, 11 SRAM macros | whole sign-off 2, 883e49c |
+| Scan | full scan, 16 chains, clock gating | 16 chains of 20,903 flops; shift simulation and four-state check pass | whole sign-off 2, 883e49c |
+| Clock tree | a designed tree; port registers near the mean arrival | 5.09 to 5.85 ns insertion at ss (skew 0.77 ns), 1.83 to 2.06 ns at ff (skew 0.23 ns); port registers within 0.30 ns of the mean; 139.9 ps clock slew at tt | whole sign-off 2, 883e49c |
+| SRAM read capture | read data held until the capture register samples it | +0.033 ns at ff, +0.281 ns at ss | layout of 9b103ce, by hand |
+| Gate-level, proofs, crossings | sign-off's gatesim, rtl, equiv, structure, crossings | all pass; the register-level proof leaves 352 of 61,976 points to random cycles | whole sign-off 2, 883e49c |
+| Bench, coverage, mutants | sign-off's bars | 16 of 16 items; 100% of lines and branches; 28 of 30 and 19 of 20 mutants caught | whole sign-off 2, 883e49c |
+| DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) | whole sign-off 2, 883e49c |
+| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at every corner | whole sign-off 2, 883e49c |
+| B1 stepping | metal-only, each change within 30 gates, signed off | 87 spare cells, none added or moved, nothing changed through li1; proved equal to the patched RTL; setup +0.021 ns and hold +0.094 ns in the flow's timer; no sign-off run | B1 trial 3, 9b103ce |
 
 ## Using the repository
 
@@ -48,10 +53,11 @@ through an SRAM rest on the kit's typical-only abstract views and are estimates.
 | `make bench` | every testbench run in Verilator, and one in the four-state simulator |
 | `make synth` | synthesis at `LANES=3` |
 | `make floorplan place cts route eco gds` | the layout flow, stage by stage; each stage restarts from the saved database of the one before |
-| `make signoff` | rebuilds everything to the GDS, runs the whole sign-off and then the project's own checks |
+| `make signoff` | rebuilds everything to the GDS, runs the whole sign-off and then the project's own checks (floorplan and utilization, scan shift, four-state, SRAM read capture, clock insertion delay and skew) |
 | `make sram_capture clock_report` | the SRAM read-capture margin and the clock tree's insertion delay and skew at each corner |
 | `make model` | regenerates the test cases from the reference model |
 | `make b1_synth b1_bench` | applies the B1 patches to a copy of the RTL, then synthesizes or simulates it |
+| `make b1_layout b1_equiv b1_timing` | makes both B1 changes from spare cells on a copy of the routed A0 database, proves the result equal to the patched RTL, and times it |
 
 CI runs `.ci/run`, which installs what the checks use and then calls `make ci`.
 
@@ -76,7 +82,7 @@ tools/.
 | scripts/ | the project's own checks |
 | tools/ | the tool layer |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
-| eco/ | the B1 stepping's RTL, model and bench patches |
+| eco/ | the B1 stepping's RTL, model and bench patches, and its layout scripts |
 | doc/ | the plan, the interface specification and the design review |
 | runs/ | the table of runs, run records, the layout picture and sign-off excerpts |
 
@@ -89,21 +95,18 @@ patches in eco/ that make applies to a copy.
 
 ## Open items
 
-- The design is not signed off. The last whole sign-off run (runs/first_signoff.rst) read an
-  earlier layout whose netlist stopped power, the drop, gate-level simulation and the
-  register-level proofs. On the final route those checks, the placement, clocks, routing,
-  antenna, macros, grid and slack checks were run as subsets and pass, and electrical fails;
-  DRC and LVS passed only on the earlier layout. A whole run on the final database is the next
-  work.
-- The ECO stage on the routed database cleared slew and capacitance in one round on the earlier
-  layouts; on the final one it takes three rounds and still leaves the misses above.
-- The SRAM read-capture margin (`make sram_capture`) fails on the routed database at the fast
-  corner by 0.060 ns on lane 1's gain-and-offset RAM. The ECO stage with SRAM hold views mends
-  it (+0.036 ns, runs/sram_capture.rst) but leaves 6 slow-corner slew misses and one
-  capacitance miss on its own buffers.
-- The clock tree's insertion delay is about 5 ns at the slow corner, because each lane's
+- B1 has no sign-off configuration or run of its own yet (with a `[frozen]` table for A0's
+  layers), so its scan mode, electrical limits, grid, drop, DRC and LVS are unchecked. Its
+  setup margin of +0.021 ns comes from the flow's timer and is thin: B1's read selects tap a
+  net of the APB address decode driven by a size-1 NAND2 (run record "B1 routed trials"). The
+  layer comparison through li1 was a one-off script, not a project check.
+- Three mutants survive sign-off's draw, and no bench run that the specification allows can
+  catch them (tb/README.rst, section Mutant survivors). From a random start the RTL's own
+  assertions fire before reset has acted (same file, section Known limitation).
+- At the ports, a drop count whose clearing write wins over a same-cycle increment cannot be
+  told from a correct design whose write lands a cycle later, since the specification leaves
+  that timing free (design review item DR-23).
+- The clock tree's insertion delay is about 5.5 ns at the slow corner, because each lane's
   datapath clock gate drives about 6,500 registers.
-- B1: the routed ECO from spare cells, its sign-off configuration with a `[frozen]` table and
-  the GDS layer comparison are not done.
-- `runs/signoff.csv` has no row yet, so sign-off's record check fails until a whole run is made
-  with `--record`.
+- Sign-off's register-level proof rests 352 of 61,976 compare points on random cycles, and
+  every SRAM path, power and drop figure is an estimate from typical-only views.
