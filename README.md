@@ -106,6 +106,11 @@ patches in eco/ that make applies to a copy.
 - At the ports, a drop count whose clearing write wins over a same-cycle increment cannot be
   told from a correct design whose write lands a cycle later, since the specification leaves
   that timing free (design review item DR-23).
+- Global routing does not end without overflow, as the plan asks before detailed routing. On
+  the final layout it leaves 998 tracks over the adjusted capacity on 907 gcell edges (0.5% of
+  the die above 100%, tightest 112%), gathered at the south-west corner of lane 1's gain map
+  and beside lane 0's hit buffer near x = 1090 um. Every such edge still has free tracks, and
+  detailed routing ends with no violation, but the hot spots are not yet mended.
 - The clock tree's insertion delay is about 5.5 ns at the slow corner, because each lane's
   datapath clock gate drives about 6,500 registers.
 - Sign-off's register-level proof rests 352 of 61,976 compare points on random cycles, and
