@@ -16,9 +16,8 @@ routing found the channel's north mouth over capacity, and the routes detoured:
 
 .. code-block:: text
 
-   GRT-9010  1356 gcell edges exceed the adjusted capacity by 3392 tracks
-   GRT-9011  Tightest area (1090.2, 1449.0) (1117.8, 1476.6) um: 134% of what detailed
-             routing can fill
+   global route   1356 gcell edges over the adjusted capacity by 3392 tracks
+                  tightest area (1090.2, 1449.0) (1117.8, 1476.6) um at 134%
 
    pin                net                            wire     HPWL    slew (ss)
    antbuf44761/A      u_regfile.cfg_wdata[16] tree   2713 um  1055 um  2.44 ns

@@ -115,8 +115,6 @@ The command's notes name what it did not check, and none of it is a pass:
 
 Outside the command, the global route that detailed routing started from still had 998 tracks
 over the adjusted capacity on 907 gcell edges (tightest 112%), though every edge had free tracks
-and detailed routing ended with no violation::
-
-   GRT-9010  907 gcell edges exceed the adjusted capacity by 998 tracks; all have free tracks.
-   GRT-9011  Tightest area (1255.8, 1021.2) (1283.4, 1048.8) um: 112% of what detailed routing
-             can fill; 0.5% of the die is above 100%.
+and detailed routing ended with no violation. The tightest area, (1255.8, 1021.2) to
+(1283.4, 1048.8) um, lies at the south-west corner of lane 1's gain map, and 0.5% of the die
+is above 100% (the router's lines are in the tool log excerpts).
