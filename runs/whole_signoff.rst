@@ -95,7 +95,9 @@ The SRAM read-capture margin was run by hand on the same database before the sig
 
 This layout was copied into the layout folder from a build of the same flow files, so this
 ``make signoff`` did not rebuild it. A CI run in a fresh clone of commit ``a937369`` rebuilt it
-from the committed files, with a byte-identical ``6_eco`` DEF, and passed in 21 minutes.
+from the committed files, with a byte-identical ``6_eco`` DEF, and passed in 21 minutes. A
+second one on commit ``2549b7f``, which holds this record, gave the same DEF and passed in 22
+minutes.
 
 What the run left out
 ---------------------
