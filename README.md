@@ -108,8 +108,8 @@ patches in eco/ that make applies to a copy.
   that timing free (design review item DR-23).
 - Global routing does not end without overflow, as the plan asks before detailed routing. On
   the final layout it leaves 998 tracks over the adjusted capacity on 907 gcell edges (0.5% of
-  the die above 100%, tightest 112%), gathered at the south-west corner of lane 1's gain map
-  and beside lane 0's hit buffer near x = 1090 um. Every such edge still has free tracks, and
+  the die above 100%, tightest 112%), gathered just below lane 1's macro row at both ends of
+  the gap between its hit buffer and its gain map (x = 1083 to 1097 um and 1256 to 1283 um). Every such edge still has free tracks, and
   detailed routing ends with no violation, but the hot spots are not yet mended.
 - The clock tree's insertion delay is about 5.5 ns at the slow corner, because each lane's
   datapath clock gate drives about 6,500 registers.
