@@ -229,6 +229,81 @@ report were kept. The full route of the repaired placement on ``tr_t7``'s clock-
 what is left: one track over on single edges east of lane 0's hit buffer, at the north-west
 corner of lane 2's pair map and at a few macro corners.
 
+Router sensitivity and the column east of lane 0's hit buffer
+---------------------------------------------------------------
+
+These runs (flow files of f4292a3, run folders ``build/tr_*``, ``build/fx_*``, ``build/lp_*``
+and ``build/gp_*``) start from the clock-tree database of ``tr_t7``, the kept setup, or from the
+floorplan of main as before, at 8 threads unless named.
+
+Cause of the vertical overflow. Lane 0's hit buffer (R0, its port 0 edge to the logic band)
+has 34 pins in use on its north edge, the read port's data among them, and that edge faces the
+core's edge 60 um away. The cells that serve them fill a column about 240 um wide along
+the buffer's east edge and above its south-east corner. In ``tr_t7``, the area x = 1090 to
+1330 um, y = 1630 to 1910 um holds cells at a density of 0.46 with 17.7 connected pins per
+100 um2, against 0.33 and 10.9 in the 240 um east of it. Of the 251 nets listed in its
+overflowing vertical gcells, 213 join only cells within x = 1050 to 1400 um, and 196 are taller
+than wide (for example 8 pins over 33 um by 125 um), so its wiring runs north and south. The
+horizontal overflow at the north-west corner of lane 2's pair map lies at the west mouth of the
+128 um channel between that map's port 0 edge and the FIFO macro above it.
+
+===============================================================  =============================  =================
+Trial                                                            Folder                         Overflow
+===============================================================  =============================  =================
+placer's route target 0.9 of capacity, in place of 1.0           ``tr_t17_9``                   27
+placer's route target 0.8                                        ``tr_t17_8``                   149
+cells at most 35% in the column (x 1090 to 1400, y 1600 up)      ``tr_t19_35``                  133
+cells at most 40% in the column, seeds 1 to 3                    ``tr_t19_40``, ``s2``, ``s3``  78, 1,040, 316
+cells around each overflowing gcell padded by 2 sites, 3 rounds  ``fx_a``                       57, 44, 54
+the same with 4 sites and one more gcell around                  ``fx_b``                       78, 306, 299
+the same with 8 sites (stopped after two rounds)                 ``fx_c``                       880, 6,810 gcells
+15% of capacity cut in each overflowing gcell, 7 rounds          ``lp_b``                       1,066 to 59,919
+15% of capacity cut in one gcell alone                           ``lp_a``                       135
+===============================================================  =============================  =================
+
+Each round of ``fx_*`` pads, legalizes and routes again; its figures are the routes after the
+rounds, against 46 before them.
+
+The route target changed the placement by very little (the same wire length at the end of
+global placement) and moved the overflow to 27 and 149 tracks. The 40% cap removed the vertical
+overflow in the column (18 vertical tracks left in the whole die), and the horizontal overflow
+grew below the hit buffer and at lane 2's pair map; its other two seeds gave 1,040 and 316
+tracks. Padding and legalizing around the overflowing gcells moved the overflow about without
+lowering it. Cutting the capacity of the overflowing gcells, which can only make the judged route
+harder, made it grow each round. A cut of 15% in one gcell alone took the first global route of
+the same database from 46 to 135 tracks.
+
+The router's own rounds were read again. With a limit of 20 rounds it stops at the limit with 72
+tracks, and with 40 or 100 it stops after round 26 with 46, as with 50. ``set_effort high`` and
+``top`` gave the same 46 tracks.
+
+The floorplan was then tried with each hit buffer turned (lanes 0 and 1 MX, lane 2 R0) so that
+its read port, the only port 1 in use, faces the lane's logic band. The floorplan counts the
+hit buffer's south edge as the busiest (74 pins) because 32 of them are port 0's read data,
+which nothing loads; of the pins with a load, 38 face south and 34 north. Turned, the buffers'
+read data reach the steering without the column, and the worst setup slack after the clock tree
+reads +0.49 ns in the flow's timer, against +0.38 ns. The cells then gathered at the buffers'
+south-east corners, where the read port's address and select pins now lie, and at the south
+mouth of lane 1's gap:
+
+===================================================================  ==============================  =============
+Trial                                                                Folder                          Overflow
+===================================================================  ==============================  =============
+hit buffers' read ports to the logic, seeds 1 to 3                   ``tr_t20a``, ``s2``, ``s3``     35, 20, 93
+the same, with the FIFO macros' read ports to the output gap         ``tr_t20b``                     97
+hit buffers turned, without the cap at lane 0's hit buffer corner    ``tr_t20c``                     168
+===================================================================  ==============================  =============
+
+Against 46, 53 and 19 for the kept setup at the same seeds, the turned buffers give no clear
+gain, and they were not kept. In every trial of this section the overflow lies at the same three
+kinds of place: the south mouth of lane 1's gap, lane 0's hit buffer south-east corner, and the
+west mouth of the channel above lane 2's pair map, where lane 2's commit loop gathers beside the
+map's read pins.
+
+So the router's result moves by tens to hundreds of tracks with any change, a single gcell's
+capacity included, while the remaining overflow is one track on each edge. None of these
+settings was kept.
+
 Overflow check
 --------------
 
