@@ -83,7 +83,7 @@ read the layout that a clean clone of bec5c56 built; its flow files are those of
 | `make b1_signoff` | the whole sign-off of B1 (`signoff/czt_recon_b1.toml`), then the layer comparison with A0 through li1, the scan shift of the B1 netlist and B1's other own checks; `make signoff` runs it after A0 |
 | `make layer_compare b1_margins b1_spares` | the layer comparison alone, the worst slack of each endpoint group that B1 changes, and the spare cells used and left |
 
-CI runs `.ci/run`, which installs what the checks use and then calls `make ci`. On commit d4db137 it passed in a fresh clone in 45 minutes, with a whole sign-off running beside it on the same machine; on b0d3a03 it failed at the equivalence checker's refusal of its own certificate (Open items).
+CI runs `.ci/run`, which installs what the checks use and then calls `make ci`. On commit f4292a3 it passed in 1,598 s (27 minutes). On b0d3a03 it had failed at the equivalence checker's refusal of its own certificate, which the runner now meets with a second proof (tools/README.rst).
 
 ## Tools
 
@@ -134,10 +134,6 @@ patches in eco/ that make applies to a copy.
   same clone at f56145b, the mended steps (`make b1_timing`, then the capture check and the clock
   report of B1) passed: +0.553, +0.235 and +0.120 ns, and 4.336 to 4.803 ns at ss. No whole
   `make signoff` has run again with the mended recipe.
-- CI last passed on d4db137. Its run on b0d3a03 failed when the equivalence checker's proof
-  replay refused the prover's certificate (exit 2, "no-proof"), which the checker's message says
-  tells nothing of the designs. The runner now proves once more on that reason alone (tools/README.rst).
-  CI has not run since.
 - The clock tree misses its budgets of 3.5 ns of insertion and 0.4 ns of skew at ss: 4.326 to
   4.801 ns and 0.475 ns. The trunk from the north centre takes about 2.2 ns, three nets of 1 to
   1.7 mm at 0.7 ns a level (run record "Clock tree and SRAM read capture").
