@@ -300,6 +300,11 @@ kinds of place: the south mouth of lane 1's gap, lane 0's hit buffer south-east 
 west mouth of the channel above lane 2's pair map, where lane 2's commit loop gathers beside the
 map's read pins.
 
+Many of the overflowing gcells touch a macro edge, where the macro covers part of the gcell and
+cells stand 1 um from the edge. A placement halo of 7 um around every macro, one gcell, keeps
+those gcells free of cells; it gave 35 and 67 tracks at seeds 1 and 2 (``tr_t21s1``,
+``tr_t21s2``), against 46 and 53, and was not kept either.
+
 So the router's result moves by tens to hundreds of tracks with any change, a single gcell's
 capacity included, while the remaining overflow is one track on each edge. None of these
 settings was kept.
