@@ -305,6 +305,10 @@ cells stand 1 um from the edge. A placement halo of 7 um around every macro, one
 those gcells free of cells; it gave 35 and 67 tracks at seeds 1 and 2 (``tr_t21s1``,
 ``tr_t21s2``), against 46 and 53, and was not kept either.
 
+Global placement without timing weights (``tr_t22s1``, ``tr_t22s2``) lowered the routing demand
+of the first route by 1.6% and 2.2% and left 42 and 48 tracks, so the overflow does not follow
+the total demand either.
+
 So the router's result moves by tens to hundreds of tracks with any change, a single gcell's
 capacity included, while the remaining overflow is one track on each edge. None of these
 settings was kept.
