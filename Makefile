@@ -89,10 +89,13 @@ model:
 
 # sign-off
 SIGNOFF_CONFIG := signoff/czt_recon.toml
-EARLY_INPUT ?= $(or $(wildcard $(LAYOUT_PLACED_DEF)),$(SYNTH_NETLIST))
 CHECKS ?= lock,design,bench
 
-early: $(SYNTH_NETLIST)
+# Early sign-off judges the placed layout, whose scan chains the exceptions name; the synthesized
+# netlist has none yet.
+EARLY_INPUT ?= $(LAYOUT_PLACED_DEF)
+
+early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
 
 checks:

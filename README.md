@@ -138,9 +138,6 @@ patches in eco/ that make applies to a copy.
   4.801 ns and 0.475 ns. The trunk from the north centre takes about 2.2 ns, three nets of 1 to
   1.7 mm at 0.7 ns a level (run record "Clock tree and SRAM read capture").
 - The clock slew at tt is 147 ps against the limit of 150 ps, at `u_bridge.apb_prdata[1]`.
-- `make early` judges the placed DEF when it exists and else the synthesized netlist, which has no
-  scan chains yet, so that its exceptions check then fails on the two scan false paths. `make ci`
-  writes the placed DEF first; `make early` alone after `make eco` does not.
 - The proofs of the final netlists against the RTL start from the end of a reset of one tick of
   each clock, since each copy of a clock gate powers up in a state of its own.
 - Three mutants survive sign-off's draw, and no bench run that the specification allows can
