@@ -35,6 +35,8 @@ whole sign-off 3, B1  5f07a48  3      eco, B1       +0.280 SO  0 SO  +0.093 SO  
 straps in channels    b2dccb6  3      eco           +0.258     0     +0.020     46        0         3,842,071   Global route overflow at lane 1's gap
 whole sign-off 4      bec5c56  3      eco           +0.601 SO  0 SO  +0.090 SO  46        0 SO      3,842,071   Whole sign-off on the final layout
 whole sign-off 4, B1  bec5c56  3      eco, B1       +0.489 SO  0 SO  +0.090 SO  46        0 SO      3,842,071   B1 sign-off configuration and margins
+whole sign-off 5      f4292a3  3      eco           +0.601 SO  0 SO  +0.090 SO  46        0 SO      3,842,071   Whole sign-off on the final layout
+whole sign-off 5, B1  f4292a3  3      eco, B1       +0.489 SO  0 SO  +0.090 SO  46        0 SO      3,842,071   Whole sign-off on the final layout
 ====================  =======  =====  ============  =========  ====  =========  ========  ========  ==========  ====================================================
 
 The trial routing and the three-lane trial ran on working trees over the commits named, which
@@ -58,4 +60,4 @@ the route stage of cead783 stops on its overflow. The row "straps in channels" i
 placement, tree, route and ECO stages of the flow files of b2dccb6 and 652df36 from main's
 floorplan), timed by the flow's own extraction and timer; main's build and the clean clone of
 bec5c56 gave the same ``6_eco`` DEF. Its trials at global route are listed in their record, not
-here. Whole sign-off 4 of B1 read the B1 made in the same ``make signoff``.
+here. Whole sign-off 4 of B1 read the B1 made in the same ``make signoff``. Whole sign-off 5 rebuilt byte-identical A0 and B1 DEFs in a fresh clone of f4292a3 and repeated every figure of the fourth.

@@ -1,7 +1,7 @@
 Whole sign-off on the final layout
 ==================================
 
-Three whole runs of the sign-off command read the routed A0 database after the ECO stage (synthesized
+Each whole run of the sign-off command read the routed A0 database after the ECO stage (synthesized
 netlist, ``6_eco`` DEF and the merged GDS), in both modes (``func`` and ``shift``) at the slow,
 typical and fast corners, with the static drop at 6 mW for each SRAM and the grid fed at its strap
 ends on the block's edges. Each was started by ``make signoff SIGNOFF_FLAGS=--record``, which
@@ -264,10 +264,14 @@ Mode   Corner        Setup    Hold
 func   ss_100C_1v60  +0.601   +0.290
 func   tt_025C_1v80  +2.488   +0.145
 func   ff_n40C_1v95  +3.220   +0.090
-shift  ss_100C_1v60  +2.762   +0.290
-shift  tt_025C_1v80  +5.868   +0.145
-shift  ff_n40C_1v95  +7.155   +0.090
+shift  ss_100C_1v60  +2.039   +0.290
+shift  tt_025C_1v80  +5.372   +0.145
+shift  ff_n40C_1v95  +6.782   +0.090
 =====  ============  =======  ======
+
+The shift rows were first written here as +2.762, +5.868 and +7.155 ns of setup, figures that the
+run's report does not hold; the rows now give its report (``setup_slack_shift_*`` in
+``report.json``), which the fifth run repeated.
 
 The worst setup path is still ``out_ready`` into the output buffer's entry registers, and the
 worst hold path a hit buffer's write data. The project's own checks then passed on the same
@@ -311,4 +315,51 @@ Not checked in the fourth run
 
 - The command's notes are as in the third run.
 - Global routing still leaves overflow, which stands in the pending list.
+
+Fifth run, commit f4292a3
+-------------------------
+
+The fifth run repeats the fourth with the mended B1 recipe of 402cc61, in which ``make
+b1_signoff`` extracts B1 at each corner before its SRAM read capture and clock report. The flow
+files did not change after bec5c56. ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone
+of f4292a3 with an empty build folder from 09:33 and ended at 11:15 with exit 0, since every step
+passed. Synthesis and the layout took four minutes, and the rebuilt ``6_eco`` DEF (sha256
+``a13fa774125f``) and B1's ``7_b1`` DEF (``4dcd1291a9de``) are byte-identical to those of the
+fourth run and of main's build. The record in ``runs/signoff.csv`` came out unchanged. The route
+stage logged the same overflow::
+
+   route: global routing leaves 46 tracks of overflow in 46 gcells
+   route: global routing of the repaired placement leaves 53 tracks of overflow in 52 gcells
+
+A0's sign-off ended SIGNOFF PASS at 10:18, with the figures of the fourth run::
+
+   PASS  slack        45 of 45 items passed, 358 s
+   PASS  lvs          11 of 11 items passed, 1384 s
+   PASS  drc          3 of 3 items passed, 2447 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS czt_recon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its own checks passed on the same database: the floorplan check, the scan shift, the four-state
+check, the 12 random-start runs ("12 passed, 0 failed", twice), the SRAM read capture (+0.553,
++0.235 and +0.120 ns) and the clock report (4.326 to 4.801 ns at ss, skew 0.475 ns). B1's
+sign-off ended SIGNOFF PASS at 11:04::
+
+   PASS  frozen       6 of 6 items passed, 568 s
+   PASS  drc          3 of 3 items passed, 2622 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS czt_recon_b1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+B1's own checks followed in the same ``make signoff``: the layer comparison ("PASS, no difference
+on any layer through li1", 21 layers in 356 s), the scan shift and four-state check of the B1
+netlist, B1's SRAM read capture on its own extraction (+0.553, +0.235 and +0.120 ns), its clock
+report (4.336 to 4.803 ns at ss, skew 0.467 ns; 1.511 to 1.687 ns at ff) and the spare-cell
+report (5 nets left with a driver and no load). Last, the proof of the final A0 netlist against
+the RTL ended EQUIVALENT at its first try.
+
+Not checked in the fifth run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The command's notes are as in the third run.
+- Global routing still leaves overflow, which stands in the pending list, so the run was not a
+  release run.
 

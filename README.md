@@ -10,58 +10,59 @@ three lanes, the lane count whose synthesized size comes nearest the planned 90,
 
 ![Routed layout of czt_recon](runs/czt_recon.png)
 
-**A0 is signed off.** The whole sign-off of commit bec5c56 (whole sign-off 4), started from a
-clean clone by `make signoff SIGNOFF_FLAGS=--record`, read the routed A0 database after the ECO
-stage in both modes at three corners and ended SIGNOFF PASS with 29 checks passed (run record
-"Whole sign-off on the final layout"). B1, made from A0's spare cells on that database, is signed off too:
-its whole sign-off in the same `make signoff` ended SIGNOFF PASS with 30 checks passed, among them
-the frozen check against A0 (run record "B1 sign-off configuration and margins").
-Release 1.0 is not declared: the global route still leaves overflow, which stands in the pending
-list, and a release run allows nothing open.
+**A0 and B1 are signed off.** The whole sign-off of commit f4292a3 (whole sign-off 5), started
+from a clean clone by `make signoff SIGNOFF_FLAGS=--record`, read the routed A0 database after the
+ECO stage in both modes at three corners and ended SIGNOFF PASS with 29 checks passed, and B1,
+made from A0's spare cells on that database in the same `make signoff`, ended SIGNOFF PASS with
+30 checks passed, among them the frozen check against A0. Every project check of both passed, and
+the `make signoff` ended with exit 0 (run record "Whole sign-off on the final layout"). Release
+1.0 is not declared: the global route still leaves overflow, which stands in the pending list, and
+a release run allows nothing open.
 
 ## Targets and results
 
 Each figure names the run and commit that made it (runs/README.rst lists the runs). Figures
-through an SRAM rest on the kit's typical-only abstract views and are estimates. Whole sign-off 4
-read the layout that a clean clone of bec5c56 built; its flow files are those of b2dccb6 and
-652df36, and main's own build gave the same `6_eco` DEF (sha256 a13fa774125f).
+through an SRAM rest on the kit's typical-only abstract views and are estimates. Whole sign-off 5
+read the layout that a clean clone of f4292a3 built; its flow files are those of b2dccb6 and
+652df36. The clone, whole sign-off 4 of bec5c56 and main's own build gave the same `6_eco` DEF
+(sha256 a13fa774125f) and B1 DEF (4dcd1291a9de), and runs 4 and 5 gave the same figures.
 
 ### A0
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 104 MHz (9.615 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns uncertainty | +0.601 ns worst setup slack, both modes (+0.283 ns before) | whole sign-off 4, bec5c56 |
-| Hold | at the fast corner too, 50 ps uncertainty | +0.090 ns worst hold slack, every corner and mode | whole sign-off 4, bec5c56 |
-| APB clock | 50 MHz, asynchronous to the core clock | 20 ns; crossings bounded by 9.6 ns maximum delays; crossing check passes | whole sign-off 4, bec5c56 |
-| Modes | `func`, and `shift` at 25 MHz | both timed at three corners, 45 of 45 slack items | whole sign-off 4, bec5c56 |
-| Hit inputs, interaction output, APB | 3.8, 4.8 and 9 ns budgets on the west, east and north edges | the sdc and slack checks pass; pins as before (102 west, 66 east, 124 north) | whole sign-off 4, bec5c56 |
-| Outline | fixed at RTL freeze: die 2886.96 x 2227.68 um (6,431,223 um2), 58% starting utilization | goal on `die_area_um2` passes; 58.0% at the start, 58.5% placed, 61% after the ECO stage (3,842,071 um2 of cells and macros) | whole sign-off 4, bec5c56 |
-| Layers | signals met1 to met4, power met4 and met5 | no signal above met4, no strap above met5 | whole sign-off 4, bec5c56 |
-| Global route | no overflow before detailed routing | 46 tracks on 46 gcell edges at the first global route, 53 on 52 at the route of the repaired placement (140 and 148 before, 998 at first); all but one a single track on one edge; pending | final layout, b2dccb6 |
-| Static IR drop | 3% per rail, each SRAM at 6 mW | 0.76% (13.6 mV) on VPWR, 0.62% (11.1 mV) on VGND, with met4 straps only in the macro channels (0.63% before), fed at the strap ends on the block edges | whole sign-off 4, bec5c56 |
-| Power | (estimate) | 124.3 mW, 81.1 mW of it in the SRAMs and 30.5 mW in the clock, on the workload at tt | whole sign-off 4, bec5c56 |
-| Throughput | one event every 16 cycles a lane | 16.000 cycles per event at `out_data` | whole sign-off 4, bec5c56 |
-| Commit to interaction | at most 10 cycles | 9 cycles by design, checked by two RTL assertions | whole sign-off 4, bec5c56 |
-| Size | about 90,000 cells, 14 SRAM macros at four lanes | 87,812 synthesized cells at three lanes (86,870 without buffers and ties), 11 SRAM macros | whole sign-off 4, bec5c56 |
-| Scan | full scan, 16 chains, clock gating | 16 chains of 20,903 flops; shift simulation and four-state check pass | whole sign-off 4, bec5c56 |
-| Clock tree | a designed tree; budgets of 3.5 ns insertion and 0.4 ns skew at ss (doc/plan.rst, section Clock structure) | 4.326 to 4.801 ns at ss (skew 0.475 ns), 1.509 to 1.685 ns at ff (0.176 ns); port registers within 0.177 ns of their mean; clock slew 147 ps at tt; both budgets missed (run record "Clock tree and SRAM read capture") | whole sign-off 4, bec5c56 |
-| SRAM read capture | at least 0.10 ns at every corner | +0.553 ns at ss, +0.235 ns at tt, +0.120 ns at ff | whole sign-off 4, bec5c56 |
-| Resets | each alone and both, at their minimum length, from a random start | 12 random-start runs (three cases, seeds 1 to 4) pass, twice in the same `make signoff` | whole sign-off 4, bec5c56 |
-| Gate-level, proofs, crossings | sign-off's gatesim, rtl, equiv, structure, crossings | all pass; the register-level proof leaves 388 of 62,063 compare points to random cycles; the project's proof of the final netlist against the RTL passes from the end of a reset, last in the same `make signoff` | whole sign-off 4, bec5c56 |
-| Bench, coverage, mutants | sign-off's bars | 16 of 16 items; 100% of lines and branches; 28 of 30 and 19 of 20 mutants caught | whole sign-off 4, bec5c56 |
-| DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) | whole sign-off 4, bec5c56 |
-| Slew and capacitance | Liberty's and the SDC's limits, 150 ps clock slew at tt | 0 pins over at every corner | whole sign-off 4, bec5c56 |
+| Core clock, setup | 104 MHz (9.615 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns uncertainty | +0.601 ns worst setup slack, both modes (+0.283 ns before) | whole sign-off 5, f4292a3 |
+| Hold | at the fast corner too, 50 ps uncertainty | +0.090 ns worst hold slack, every corner and mode | whole sign-off 5, f4292a3 |
+| APB clock | 50 MHz, asynchronous to the core clock | 20 ns; crossings bounded by 9.6 ns maximum delays; crossing check passes | whole sign-off 5, f4292a3 |
+| Modes | `func`, and `shift` at 25 MHz | both timed at three corners, 45 of 45 slack items | whole sign-off 5, f4292a3 |
+| Hit inputs, interaction output, APB | 3.8, 4.8 and 9 ns budgets on the west, east and north edges | the sdc and slack checks pass; pins as before (102 west, 66 east, 124 north) | whole sign-off 5, f4292a3 |
+| Outline | fixed at RTL freeze: die 2886.96 x 2227.68 um (6,431,223 um2), 58% starting utilization | goal on `die_area_um2` passes; 58.0% at the start, 58.5% placed, 61% after the ECO stage (3,842,071 um2 of cells and macros) | whole sign-off 5, f4292a3 |
+| Layers | signals met1 to met4, power met4 and met5 | no signal above met4, no strap above met5 | whole sign-off 5, f4292a3 |
+| Global route | no overflow before detailed routing | 46 tracks on 46 gcell edges at the first global route, 53 on 52 at the route of the repaired placement (140 and 148 before, 998 at first); all but one a single track on one edge; pending | whole sign-off 5, f4292a3 (route stage) |
+| Static IR drop | 3% per rail, each SRAM at 6 mW | 0.76% (13.6 mV) on VPWR, 0.62% (11.1 mV) on VGND, with met4 straps only in the macro channels (0.63% before), fed at the strap ends on the block edges | whole sign-off 5, f4292a3 |
+| Power | (estimate) | 124.3 mW, 81.1 mW of it in the SRAMs and 30.5 mW in the clock, on the workload at tt | whole sign-off 5, f4292a3 |
+| Throughput | one event every 16 cycles a lane | 16.000 cycles per event at `out_data` | whole sign-off 5, f4292a3 |
+| Commit to interaction | at most 10 cycles | 9 cycles by design, checked by two RTL assertions | whole sign-off 5, f4292a3 |
+| Size | about 90,000 cells, 14 SRAM macros at four lanes | 87,812 synthesized cells at three lanes (86,870 without buffers and ties), 11 SRAM macros | whole sign-off 5, f4292a3 |
+| Scan | full scan, 16 chains, clock gating | 16 chains of 20,903 flops; shift simulation and four-state check pass | whole sign-off 5, f4292a3 |
+| Clock tree | a designed tree; budgets of 3.5 ns insertion and 0.4 ns skew at ss (doc/plan.rst, section Clock structure) | 4.326 to 4.801 ns at ss (skew 0.475 ns), 1.509 to 1.685 ns at ff (0.176 ns); port registers within 0.177 ns of their mean; clock slew 147 ps at tt; both budgets missed (run record "Clock tree and SRAM read capture") | whole sign-off 5, f4292a3 |
+| SRAM read capture | at least 0.10 ns at every corner | +0.553 ns at ss, +0.235 ns at tt, +0.120 ns at ff | whole sign-off 5, f4292a3 |
+| Resets | each alone and both, at their minimum length, from a random start | 12 random-start runs (three cases, seeds 1 to 4) pass, twice in the same `make signoff` | whole sign-off 5, f4292a3 |
+| Gate-level, proofs, crossings | sign-off's gatesim, rtl, equiv, structure, crossings | all pass; the register-level proof leaves 388 of 62,063 compare points to random cycles; the project's proof of the final netlist against the RTL passes from the end of a reset, last in the same `make signoff` | whole sign-off 5, f4292a3 |
+| Bench, coverage, mutants | sign-off's bars | 16 of 16 items; 100% of lines and branches; 28 of 30 and 19 of 20 mutants caught | whole sign-off 5, f4292a3 |
+| DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) | whole sign-off 5, f4292a3 |
+| Slew and capacitance | Liberty's and the SDC's limits, 150 ps clock slew at tt | 0 pins over at every corner | whole sign-off 5, f4292a3 |
 
 ### B1
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Metal-only change | no cell added, removed, resized or moved; nothing changed through li1 | 87 spare cells reconnected; sign-off's frozen check finds 0 changes to base layers, ports, pins, pin order, outline and clock tree, and its goals 0 cells added, removed, resized or moved; the layer comparison finds no difference on 21 layers through li1 | whole sign-off 4 of B1, bec5c56 |
-| Gate count | each change within 30 gates | 25 gates in lane 0's copy of the pairing and 24 in each of the others (73 in all), 12 gates and 2 flops for the hit-overflow status; 87 spare cells | whole sign-off 4 of B1, bec5c56 |
-| Function | the patched RTL | proved equal to the patched RTL (`make b1_equiv`) in main's build of the same B1 (DEF sha256 4dcd1291a9de); sign-off's equiv, gatesim and rtl checks pass; the B1 bench, its coverage and mutants run in its sign-off | whole sign-off 4 of B1, bec5c56 |
-| Timing | as A0 | sign-off's slack passes: +0.489 ns setup (B1's status read into read-data bit 8), +0.090 ns hold | whole sign-off 4 of B1, bec5c56 |
-| Electrical | Liberty's and the SDC's limits | 0 pins over at every corner; the interrupt register's new data and the long branches to the spare cells are driven by A0 buffers (eco/README.rst) | whole sign-off 4 of B1, bec5c56 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, among them frozen, goals 7 of 7, DRC and LVS clean, bench, 100% coverage, mutants 29 of 30 and 19 of 20, drop 0.76% | whole sign-off 4 of B1, bec5c56 |
+| Metal-only change | no cell added, removed, resized or moved; nothing changed through li1 | 87 spare cells reconnected; sign-off's frozen check finds 0 changes to base layers, ports, pins, pin order, outline and clock tree, and its goals 0 cells added, removed, resized or moved; the layer comparison finds no difference on 21 layers through li1 | whole sign-off 5 of B1, f4292a3 |
+| Gate count | each change within 30 gates | 25 gates in lane 0's copy of the pairing and 24 in each of the others (73 in all), 12 gates and 2 flops for the hit-overflow status; 87 spare cells | whole sign-off 5 of B1, f4292a3 |
+| Function | the patched RTL | proved equal to the patched RTL (`make b1_equiv`) in main's build of the same B1 (DEF sha256 4dcd1291a9de); sign-off's equiv, gatesim and rtl checks pass; the B1 bench, its coverage and mutants run in its sign-off | whole sign-off 5 of B1, f4292a3 |
+| Timing | as A0 | sign-off's slack passes: +0.489 ns setup (B1's status read into read-data bit 8), +0.090 ns hold | whole sign-off 5 of B1, f4292a3 |
+| Electrical | Liberty's and the SDC's limits | 0 pins over at every corner; the interrupt register's new data and the long branches to the spare cells are driven by A0 buffers (eco/README.rst) | whole sign-off 5 of B1, f4292a3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, among them frozen, goals 7 of 7, DRC and LVS clean, bench, 100% coverage, mutants 29 of 30 and 19 of 20, drop 0.76% | whole sign-off 5 of B1, f4292a3 |
 
 ## Using the repository
 
@@ -126,14 +127,11 @@ patches in eco/ that make applies to a copy.
   pair map (140 and 148 before the straps moved into the channels, 998 at first). The router
   stops once no edge is short of raw tracks, and detailed routing ends with no violation. The
   route stage stops on overflow unless the pending list names it, and it does
-  (`global_route_overflow`), so release 1.0 cannot be declared (run record "Global route
-  overflow at lane 1's gap", with 25 trials and their seeds).
-- In the `make signoff` of bec5c56, B1's SRAM read capture failed at ss and ff for want of B1's
-  extracted parasitics, and its clock report did not run, so that `make signoff` ended with exit
-  1 although both sign-offs passed. `make b1_signoff` now extracts B1 first (402cc61). In the
-  same clone at f56145b, the mended steps (`make b1_timing`, then the capture check and the clock
-  report of B1) passed: +0.553, +0.235 and +0.120 ns, and 4.336 to 4.803 ns at ss. No whole
-  `make signoff` has run again with the mended recipe.
+  (`global_route_overflow`), so release 1.0 cannot be declared. The run record "Global route
+  overflow at lane 1's gap" lists the trials and their seeds. The later ones (caps on the column
+  of cells east of lane 0's hit buffer, padding around the overflowing gcells, turned hit
+  buffers, a macro halo, placement without timing weights) left 20 to 1,040 tracks, and a 15%
+  capacity cut in one gcell alone moved the first route from 46 to 135 tracks.
 - The clock tree misses its budgets of 3.5 ns of insertion and 0.4 ns of skew at ss: 4.326 to
   4.801 ns and 0.475 ns. The trunk from the north centre takes about 2.2 ns, three nets of 1 to
   1.7 mm at 0.7 ns a level (run record "Clock tree and SRAM read capture").
