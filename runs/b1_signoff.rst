@@ -437,12 +437,27 @@ main's build of the same B1::
 at ss (read data and the register file) and +0.140 ns of hold at ff (the register file), in the
 flow's own timer. ``make b1_equiv`` on main's B1 ended EQUIVALENT against the patched RTL.
 
+Whole sign-off of B1 on f4292a3
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``f4292a3``, with the mended recipe,
+made the same B1 (``7_b1`` DEF sha256 ``4dcd1291a9de``) and ran its whole sign-off from 10:20 to
+11:04 (run record "Whole sign-off on the final layout", section Fifth run)::
+
+   PASS  frozen       6 of 6 items passed, 568 s
+   PASS  drc          3 of 3 items passed, 2622 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS czt_recon_b1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup was +0.489 ns and hold +0.090 ns, as before. B1's own checks passed in the same ``make
+signoff``: the layer comparison (21 layers, 356 s), the scan shift and four-state check of the B1
+netlist, the SRAM read capture on B1's own extraction (+0.553, +0.235 and +0.120 ns), the clock
+report (4.336 to 4.803 ns at ss, 1.511 to 1.687 ns at ff) and the spare-cell report, and the
+``make signoff`` ended with exit 0.
+
 Not checked
 -----------
 
-- B1's SRAM read capture and clock report ran as separate make calls in the clone after its
-  ``make signoff``, not within one whole ``make signoff`` with the mended recipe (section Whole
-  sign-off of B1 on bec5c56).
 - The proofs of A0 and B1 start from the end of a reset of one tick of each clock, so they say
   nothing about a block whose clock gates have not yet been reset (section Equivalence).
 - The B1 margins by group come from the flow's own extraction and timer, not from sign-off's.
