@@ -309,6 +309,11 @@ Global placement without timing weights (``tr_t22s1``, ``tr_t22s2``) lowered the
 of the first route by 1.6% and 2.2% and left 42 and 48 tracks, so the overflow does not follow
 the total demand either.
 
+The placement stage does not set the route stage's layer adjustments, so global placement judges
+routes on the full capacity. With the route stage's adjustments set before global placement
+(``tr_t23s1``, ``tr_t23s2``) the placer still made no room for wires, and the first route left 46
+and 45 tracks.
+
 So the router's result moves by tens to hundreds of tracks with any change, a single gcell's
 capacity included, while the remaining overflow is one track on each edge. None of these
 settings was kept.
