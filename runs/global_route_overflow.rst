@@ -318,6 +318,91 @@ So the router's result moves by tens to hundreds of tracks with any change, a si
 capacity included, while the remaining overflow is one track on each edge. None of these
 settings was kept.
 
+Rerouting, capacity and the pin edges
+-------------------------------------
+
+These runs (flow files of 6ec07d4, unchanged in the layout since f4292a3) start from the
+clock-tree database of ``tr_t7``, the kept setup, in one session each, so that many global
+routes follow one load (run folders ``build/gm*`` and ``build/in_*``), or from the floorplan of
+main as before (``build/tr_*``), at 7 or 8 threads, and at 5 threads where three ran side by
+side. The figure is the overflow over the adjusted capacity, in tracks.
+
+The router's own rounds and draws. A route with ``-congestion_iterations`` 25, 27, 30, 50 and
+60 left 63, 55, 46, 46 and 46 tracks; 30 rounds and more stop after round 26 with the same
+route, and ``-keep_to_tracks`` changed nothing. The router's random draw
+(``set_global_routing_random -seed`` 1 to 5) on the same placement gave 126, 45, 56, 126 and
+122 tracks. This is a measure of the spread, not a candidate: a draw picked for its figure would
+be a sweep.
+
+Rerouting the nets of the overflowing gcells. In every full and incremental route the router
+ends with "all have free tracks" (GRT-9010): it treats the adjusted capacity as a cost and
+stops once no edge is short of its raw tracks, so a route can end over the adjusted capacity.
+Each round below opens an incremental session, marks nets, and closes it with a congestion
+report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 16 28
+
+   * - Round
+     - Folder
+     - Overflow by round
+   * - a pin of each net in the overflowing gcells disconnected and connected again (the router
+       saw no change and rerouted nothing), 3 rounds
+     - ``in_nets``
+     - 46, 46, 46
+   * - the same nets given their full layer range (``set_net_routing -layers met1-met4``), which
+       has them rerouted, 15 rounds
+     - ``gm3B``
+     - 45, 46, 40, ... 26 from round 12 on; a full route after it: 40
+   * - the same nets kept to met3 and met4, which are 43% and 28% used, 15 rounds
+     - ``gm3A``
+     - 52, 43, 39, ... 28, 34, 29, 38; a full route after it: 127
+   * - the nets of the gcells and of every cell within 7 um or 20 um of them, 20 rounds
+     - ``gm5_7``, ``gm5_20``
+     - 39 from round 5 on, 36 from round 8 on
+   * - cells of the overflowing gcells padded by 2 sites and legalized, 4 rounds
+     - ``in_pad2``
+     - 46, 51, 51, 54
+   * - the 1 or 3 cells of most pins moved out of each overflowing gcell by one gcell, to the
+       side with less cell area, and legalized, 25 rounds
+     - ``gm6_1``, ``gm6_3``
+     - grew to 337 and 7,714
+
+Rerouting stops at a fixed point of 26 to 39 tracks, and moving cells, which reroutes only
+their own nets, makes the overflow grow. The last edges are one track short where the wires of
+the cells around them meet, and no order of routing those nets removes them.
+
+The adjusted capacity as a hard limit. With the layer adjustments at 0, the same shares of
+each layer's tracks (45%, 35%, 15% and 15%) were blocked by routing obstructions one track
+wide, so that the router must keep out of them (``gm4``). Its first attempt still had 1,161
+gcell edges short of tracks after about ten rounds; the router then routed the upper layers
+off their tracks at the least pitch that the rules allow (GRT-9013), which the detailed router
+does not use, and reached 0. Such an obstruction also covers the met1 pins of the cells under
+it, so this attempt overstates the shortage, and it is no candidate. The same shares as a
+region adjustment over the whole die, in place of the layer adjustments, left 53 tracks
+(``gm7``): the router treats both kinds alike.
+
+Pin edges on the gcell grid. Every macro's top edge stands 0.8 um above a line of the 6.9 um
+gcell grid. For a row that faces south this puts its port 0 edge, with up to 74 pins, 3.5 um
+above a grid line, so the macro covers 3.4 um of the gcell row that its pins lie in; the
+congestion report of ``tr_t7s3`` lists such a gcell at the south-east corner of lane 0's hit
+buffer with a capacity of 11 and a usage of 14. Snapping the pin edge instead, so that each
+south-facing macro covers 0.8 um of that row, left 87, 57 and 86 tracks at seeds 1 to 3
+(``tr_pinA_s1`` to ``s3``, against 46, 53 and 19), and was not kept.
+
+Density. The lane 0 row holds its steering cells at the target density of 0.5 in a column
+240 um wide east of the hit buffer, with an empty band 160 um wide beyond it. A target of 0.45
+left 522 and 785 tracks at seeds 1 and 2 (``tr_d45s1``, ``tr_d45s2``), now at the mouths of
+lane 1's gap and at the north-west corner of lane 2's pair map, with 4.5% more routing demand.
+Routability-driven placement with the check at an overflow of 0.15, a density cap of 0.55 and
+cells swelled by at most 1.5 times left 3,747 and 4,132 tracks (``tr_rd15s1``, ``s2``); the
+placer's own estimate put its top 1% of gcells at 8 to 10 times its target, against a usage of
+38% in the router.
+
+No change of this section was kept. The overflow of the final layout stays at 46 tracks at the
+first global route and 53 at the route of the repaired placement.
+
 Overflow check
 --------------
 
