@@ -400,6 +400,11 @@ cells swelled by at most 1.5 times left 3,747 and 4,132 tracks (``tr_rd15s1``, `
 placer's own estimate put its top 1% of gcells at 8 to 10 times its target, against a usage of
 38% in the router.
 
+Open channels at the core's edges. The read port of each macro of lanes 0 and 2 faces the core's
+north or south edge across a channel of 60 um, which the floorplan blocks for placement but for
+the four rows of capture registers along the pin edge. With those channels left open to cells
+(``tr_open_s1``, ``s2``, 4 threads), the first route left 165 and 159 tracks.
+
 No change of this section was kept. The overflow of the final layout stays at 46 tracks at the
 first global route and 53 at the route of the repaired placement.
 
