@@ -84,7 +84,7 @@ read the layout that a clean clone of f4292a3 built; its flow files are those of
 | `make b1_signoff` | the whole sign-off of B1 (`signoff/czt_recon_b1.toml`), then the layer comparison with A0 through li1, the scan shift of the B1 netlist and B1's other own checks; `make signoff` runs it after A0 |
 | `make layer_compare b1_margins b1_spares` | the layer comparison alone, the worst slack of each endpoint group that B1 changes, and the spare cells used and left |
 
-CI runs `.ci/run`, which installs what the checks use and then calls `make ci`. On commit f4292a3 it passed in 1,598 s (27 minutes), and `.ci/run` in a fresh clone of bb218f6 with an empty HOME passed in 28 minutes. On b0d3a03 it had failed at the equivalence checker's refusal of its own certificate, which the runner now meets with a second proof (tools/README.rst).
+CI runs `.ci/run`, which installs what the checks use and then calls `make ci`. On commit 6ec07d4 it passed in 1,751 s (29 minutes), and `.ci/run` in a fresh clone of d6a1666 with an empty HOME passed in 28 minutes. On b0d3a03 it had failed at the equivalence checker's refusal of its own certificate, which the runner now meets with a second proof (tools/README.rst).
 
 ## Tools
 
