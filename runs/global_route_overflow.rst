@@ -405,6 +405,20 @@ north or south edge across a channel of 60 um, which the floorplan blocks for pl
 the four rows of capture registers along the pin edge. With those channels left open to cells
 (``tr_open_s1``, ``s2``, 4 threads), the first route left 165 and 159 tracks.
 
+The pin-side channels of the east column. Lane 0's pair map faces south and the upper FIFO
+macro faces south too, so the 129 um channel between them holds the pair map's port 0 (72 pins
+in use) and the FIFO's port 1 (35); lane 2's pair map and the lower FIFO mirror this. Each
+channel is closed at the east by the core's edge, lane 0's and lane 2's commit loops gather in
+it beside the map's read pins, and all their wires leave by its west mouth, where the overflow
+at the maps' corners lies. Widening both channels to 156 um, with the output gap between the
+FIFOs at 101 um (``tr_gap100_s1`` to ``s3``), left 123, 388 and 210 tracks, most of them at those
+mouths. Blocking both channels for placement as the narrower channels are, but for the four rows
+of capture registers along each read-data edge (a channel limit of 130 um in place of 100,
+``tr_chan130_s1`` to ``s3``), removed the overflow at the mouths and left 55, 118 and 27 tracks,
+against 46, 53 and 19: the overflow then gathered east and south-east of lane 0's hit buffer,
+where lane 0's steering unit surrounds the buffer's read port (address pins on its east and south
+edges, read data on its north edge).
+
 No change of this section was kept. The overflow of the final layout stays at 46 tracks at the
 first global route and 53 at the route of the repaired placement.
 
