@@ -417,7 +417,12 @@ of capture registers along each read-data edge (a channel limit of 130 um in pla
 ``tr_chan130_s1`` to ``s3``), removed the overflow at the mouths and left 55, 118 and 27 tracks,
 against 46, 53 and 19: the overflow then gathered east and south-east of lane 0's hit buffer,
 where lane 0's steering unit surrounds the buffer's read port (address pins on its east and south
-edges, read data on its north edge).
+edges, read data on its north edge). Most of the nets listed in those gcells are the steering
+unit's own (its collection and work sums and energies). With the pin-side channels blocked and
+lane 0's hit buffer given the cap of lane 1's gap (25% from 40 um under the buffer to 180 um east
+of it, from 100 um below its row to its top, ``tr_bay_s1`` to ``s3``), the steering moved into the
+band under the buffer, and the first route left 144, 240 and 392 tracks there, nearly all of them
+horizontal.
 
 No change of this section was kept. The overflow of the final layout stays at 46 tracks at the
 first global route and 53 at the route of the repaired placement.
