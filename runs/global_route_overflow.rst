@@ -424,6 +424,16 @@ of it, from 100 um below its row to its top, ``tr_bay_s1`` to ``s3``), the steer
 band under the buffer, and the first route left 144, 240 and 392 tracks there, nearly all of them
 horizontal.
 
+The zone for the register file. Lane 0's region leaves a zone 200 um wide under the north pins
+for the register file, but as placed the zone holds about 90 cells of the APB bridge, and the
+register file's registers sit near their loads further south. The zone is the empty band beside
+lane 0's steering unit. Without the zone and with the pin-side channels blocked as above
+(``tr_zc_s1`` to ``s3``), the first route left 61, 48 and 22 tracks; the overflow beside lane 0's
+hit buffer was nearly gone, and what was left lay at the south mouth of lane 1's gap, where a gcell
+at the hit buffer's south-east corner, which the macro covers by 3.4 um, has a capacity of 8
+tracks against a usage of 10 to 12. The same with the south-facing pin edges snapped to cover
+0.8 um of their gcell row (``tr_zcp_s1`` to ``s3``) left 50, 124 and 79 tracks.
+
 No change of this section was kept. The overflow of the final layout stays at 46 tracks at the
 first global route and 53 at the route of the repaired placement.
 
