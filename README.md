@@ -134,8 +134,11 @@ patches in eco/ that make applies to a copy.
   capacity cut in one gcell alone moved the first route from 46 to 135 tracks. Rounds of
   incremental rerouting of the nets at the overflow stop at 26 to 39 tracks, moving the cells
   there makes it grow, and a lower density, routability-driven placement and macro pin edges
-  snapped to the gcell grid left 57 to 4,132 (run record, section "Rerouting, capacity and the
-  pin edges").
+  snapped to the gcell grid left 57 to 4,132. Blocking the east column's pin-side channels and
+  dropping the register file's zone from lane 0's region cleared the overflow at the pair maps
+  and beside lane 0's hit buffer, and left 22 to 61 tracks at lane 1's gap, against 19 to 53 for
+  the final layout at the same seeds (run record, section "Rerouting, capacity and the pin
+  edges").
 - The clock tree misses its budgets of 3.5 ns of insertion and 0.4 ns of skew at ss: 4.326 to
   4.801 ns and 0.475 ns. The trunk from the north centre takes about 2.2 ns, three nets of 1 to
   1.7 mm at 0.7 ns a level (run record "Clock tree and SRAM read capture").
