@@ -434,6 +434,20 @@ at the hit buffer's south-east corner, which the macro covers by 3.4 um, has a c
 tracks against a usage of 10 to 12. The same with the south-facing pin edges snapped to cover
 0.8 um of their gcell row (``tr_zcp_s1`` to ``s3``) left 50, 124 and 79 tracks.
 
+Three more seeds were run for both, at 5 threads (``tr_base_s4`` to ``s6`` with the flow files of
+main, ``tr_zc_s4`` to ``s6``):
+
+=============================================  ==================================  ======  ======
+Setup                                          Overflow at seeds 1 to 6            Mean    Worst
+=============================================  ==================================  ======  ======
+final layout (seeds 1 to 3 at 8 threads)       46, 53, 19, 111, 238, 183           108     238
+pin-side channels blocked, no register zone    61, 48, 22, 34, 91, 19              46      91
+=============================================  ==================================  ======  ======
+
+The final layout's first three seeds were its best. Without the zone and with the channels
+blocked, the overflow is about halved over six seeds and its worst draw is 91 tracks against
+238, but no seed reaches zero.
+
 No change of this section was kept. The overflow of the final layout stays at 46 tracks at the
 first global route and 53 at the route of the repaired placement.
 
