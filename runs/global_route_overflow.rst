@@ -448,7 +448,27 @@ The final layout's first three seeds were its best. Without the zone and with th
 blocked, the overflow is about halved over six seeds and its worst draw is 91 tracks against
 238, but no seed reaches zero.
 
-No change of this section was kept. The overflow of the final layout stays at 46 tracks at the
+The whole layout flow of main with only those two changes (a channel limit of 130 um in the
+floorplan, and lane regions without the register zone), run stage by stage at 8 threads on main's
+synthesized netlist in a scratch worktree of main (its build folder ``layout``), gave:
+
+=============================================  ==========================  ==========================
+Figure, flow's own timer                       Final layout (f4292a3)      Channels blocked, no zone
+=============================================  ==========================  ==========================
+Overflow, first global route                   46 tracks on 46 edges       61 tracks on 55 gcells
+Overflow, route of the repaired placement      53 tracks on 52 edges       22 tracks on 20 gcells
+Worst setup slack after the ECO stage          +0.258 ns                   +0.599 ns
+Worst hold slack after the ECO stage           +0.020 ns                   +0.017 ns
+Router and antenna violations                  0, 0                        0, 0
+Design area after the ECO stage                3,842,071 um2               3,850,654 um2
+=============================================  ==========================  ==========================
+
+This layout was not signed off, and the project's checks (floorplan, SRAM read capture, clock
+report, B1's margins) were not run on it, so it is not kept in this record's final figures. It
+is the candidate for the next layout: the overflow that it leaves lies at the south mouth of
+lane 1's gap.
+
+No change of this section was kept in the flow. The overflow of the final layout stays at 46 tracks at the
 first global route and 53 at the route of the repaired placement.
 
 Overflow check
