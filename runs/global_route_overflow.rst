@@ -455,8 +455,8 @@ synthesized netlist in a scratch worktree of main (its build folder ``layout``),
 =============================================  ==========================  ==========================
 Figure, flow's own timer                       Final layout (f4292a3)      Channels blocked, no zone
 =============================================  ==========================  ==========================
-Overflow, first global route                   46 tracks on 46 edges       61 tracks on 55 gcells
-Overflow, route of the repaired placement      53 tracks on 52 edges       22 tracks on 20 gcells
+Overflow, first global route                   46 tracks on 46 edges       61 tracks on 55 edges
+Overflow, route of the repaired placement      53 tracks on 52 edges       22 tracks on 20 edges
 Worst setup slack after the ECO stage          +0.258 ns                   +0.599 ns
 Worst hold slack after the ECO stage           +0.020 ns                   +0.017 ns
 Router and antenna violations                  0, 0                        0, 0
