@@ -463,10 +463,40 @@ Router and antenna violations                  0, 0                        0, 0
 Design area after the ECO stage                3,842,071 um2               3,850,654 um2
 =============================================  ==========================  ==========================
 
-This layout was not signed off, and the project's checks (floorplan, SRAM read capture, clock
-report, B1's margins) were not run on it, so it is not kept in this record's final figures. It
-is the candidate for the next layout: the overflow that it leaves lies at the south mouth of
-lane 1's gap.
+The overflow that this layout leaves lies at the south mouth of lane 1's gap and at the strap pair
+between lane 1's gain macro and hit buffer.
+
+The two changes were then committed on the branch ``candidate-channels`` (commit a2c9de4, with the
+plan's text), and ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of that branch with
+an empty build folder, from 15:16 to 17:24, and ended with exit 0. The route stage logged the same
+61 and 22 tracks. The figures, against whole sign-off 5 of main's layout (f4292a3):
+
+=============================================  ==========================  ==========================
+Figure                                         Whole sign-off 5, f4292a3   Candidate, a2c9de4
+=============================================  ==========================  ==========================
+A0 verdict                                     SIGNOFF PASS, 29 passed     SIGNOFF PASS, 29 passed
+A0 worst setup slack (both modes, 3 corners)   +0.601 ns                   +0.853 ns
+A0 worst hold slack                            +0.090 ns                   +0.055 ns
+Static drop, worst rail                        0.76%                       0.85% (15.2 mV)
+Power on the workload at tt                    124.3 mW                    123.1 mW
+SRAM read capture, ss / tt / ff                +0.553 / +0.235 / +0.120    +0.517 / +0.226 / +0.117
+Clock insertion at ss, skew                    4.326 to 4.801, 0.475 ns    4.295 to 4.746, 0.451 ns
+B1 verdict                                     SIGNOFF PASS, 30 passed     SIGNOFF PASS, 30 passed
+B1 worst setup and hold slack                  +0.489, +0.090 ns           +0.752, +0.054 ns
+Layer comparison through li1                   PASS, 21 layers             PASS, 21 layers
+Nets that B1 leaves with a driver, no load     5                           4
+B1's changed groups at ss, least slack          not rerun in that run       +0.526 ns
+Proof of the final A0 netlist against the RTL  EQUIVALENT                  EQUIVALENT
+=============================================  ==========================  ==========================
+
+Every project check of ``make signoff`` passed in that run as well (floorplan, scan shift,
+four-state, 12 random-start runs, B1's scan shift and four-state check), and ``make b1_margins``,
+run afterwards in the same clone, put every endpoint group that B1 changes at +0.526 ns or more at
+ss (lane 0's last-of-event group the least). The candidate was not
+merged into main in this session, because the hand-off views and the notes that describe the
+final layout (doc/integration.rst and doc/spare_cells.rst, which cite the layout of b2dccb6) and
+the README's figures would all have to be made again from it, and because it does not end the
+overflow either. It is the starting point for the next layout.
 
 No change of this section was kept in the flow. The overflow of the final layout stays at 46 tracks at the
 first global route and 53 at the route of the repaired placement.

@@ -138,9 +138,12 @@ patches in eco/ that make applies to a copy.
   dropping the register file's zone from lane 0's region cleared the overflow at the pair maps
   and beside lane 0's hit buffer, and left 19 to 91 tracks over six placement seeds, mostly at
   lane 1's gap, against 19 to 238 for the final layout. Through the whole flow that layout left 61
-  and 22 tracks at the two routes, with +0.599 ns of setup slack in the flow's timer, but it was
-  neither signed off nor put through the project's checks, so it is only the candidate for the
-  next layout (run record, section "Rerouting, capacity and the pin edges").
+  and 22 tracks at the two routes, with +0.599 ns of setup slack in the flow's timer, and
+  on the branch `candidate-channels` (a2c9de4) a whole `make signoff` from a fresh clone ended with
+  exit 0: A0 and B1 SIGNOFF PASS, setup +0.853 ns and hold +0.055 ns, every project check passing.
+  It is not merged, since it does not end the overflow and the hand-off views and notes would have
+  to be made again from it; it is the starting point for the next layout (run record, section
+  "Rerouting, capacity and the pin edges").
 - The clock tree misses its budgets of 3.5 ns of insertion and 0.4 ns of skew at ss: 4.326 to
   4.801 ns and 0.475 ns. The trunk from the north centre takes about 2.2 ns, three nets of 1 to
   1.7 mm at 0.7 ns a level (run record "Clock tree and SRAM read capture").
