@@ -615,9 +615,12 @@ the output stage and the correction unit of lane 1. Every macro's top edge
 lies 0.8 um above a multiple of 6.9 um.
 
 Global placement keeps each lane's cells inside a region of its stripe. The
-regions leave room for the shared units: a channel of 30 um between stripes,
-an output zone 250 um wide west of the FIFO stack, and a zone 200 um wide at
-the north centre for the register file. Cells that carry no lane in their names
+regions leave room for the shared units: a channel of 30 um between stripes
+and an output zone 250 um wide west of the FIFO stack. A zone 200 um wide at
+the north centre for the register file held only the APB bridge, since the
+register file's registers go to their loads, and it packed lane 0's steering
+unit against its hit buffer, so it was dropped (run record "Global route
+overflow at lane 1's gap"). Cells that carry no lane in their names
 take the lane of the nearest named cell. The placement script releases the
 regions after global placement, so that repair and clock buffers are legalized
 next to their nets. Within its stripe, global placement arranges the units.
@@ -670,8 +673,12 @@ east columns 60 um from the west and east core edges. A horizontal channel of
 in use on the south edge of a 256x32) and the routes that pass it.
 
 Macros are oriented so that the edge with the most pins in use faces the logic
-that uses them. Every gap of 100 um or less between two macros, or between a
-macro and the core edge, carries a soft placement blockage (16 in all). Four
+that uses them. Every gap of 130 um or less between two macros, or between a
+macro and the core edge, carries a soft placement blockage (20 in all). The
+limit takes in the two channels of 129 um in the east column between each outer
+lane's gain map and its FIFO neighbour, whose pin edges both face the channel
+and whose east end the core edge closes: logic inside them sent all its wires
+through the west mouth, where global routing overflowed. Four
 rows along each edge that carries read data stay open for the capture
 registers and the buffers that the read-data pins need close by, since their
 load limit is 27.6 fF.

@@ -302,8 +302,12 @@ cut_rows -halo_width_x 1.0 -halo_width_y 1.0
 tapcell -distance $tap_distance -tapcell_master $tap_master
 
 # Block placement in the channels
-# A channel is a gap of 100 um or less between two macros or between a macro and the core edge.
-# Rows along an edge that carries read data stay open for the capture registers and their buffers.
+# A channel is a gap of 130 um or less between two macros or between a macro and the core edge.
+# The limit takes in the channels of 129 um in the east column between each outer lane's gain map
+# and the FIFO macro beside it: both macros' pin edges face such a channel, the core edge closes
+# its east end, and logic placed inside it sent all its wires through the west mouth, where global
+# routing overflowed. Rows along an edge that carries read data stay open for the capture
+# registers and their buffers.
 set capture_depth [expr {4 * $row_height}]
 set boxes {}
 foreach {name where} $placed {
@@ -341,7 +345,7 @@ proc block_channel {x0 y0 x1 y1} {
   $blockage setSoft
 }
 
-set channel_limit 100.0
+set channel_limit 130.0
 set channel_boxes {}
 set core_box [list $core_left $core_bottom $core_right $core_top]
 foreach {name box} $boxes {
@@ -560,13 +564,14 @@ proc subtract_boxes {box holes} {
 
 # Guide each lane's cells into its stripe
 # Global placement keeps a region's cells inside it and every other cell outside all regions, so
-# the regions leave room for the shared units: a channel of 2 x region_inset between stripes, the
-# output stage beside the FIFO stack, and the register file under the north pins. The placement
-# script releases the regions after global placement, so that repair and clock buffers, which
-# join no region, are legalized next to their nets.
+# the regions leave room for the shared units: a channel of 2 x region_inset between stripes and
+# the output stage beside the FIFO stack. No zone is kept under the north pins: the register file's
+# registers go to their loads in the lanes, and such a zone held only the APB bridge while lane 0's
+# steering unit was packed between it and the hit buffer, where global routing overflowed. The
+# placement script releases the regions after global placement, so that repair and clock buffers,
+# which join no region, are legalized next to their nets.
 set region_inset 15.0
 set output_zone [list [expr {$east_x - 250.0}] [expr {$fifo_bottom}] $core_right [expr {$fifo_top}]]
-set register_zone [list [expr {$clock_x - 100.0}] [lindex [dict get $band_of 0] 1] [expr {$clock_x + 100.0}] $core_top]
 
 # Lower the boundary between the two lanes that share a band
 # The middle lane's stripe also holds its macro row and loses its east end to the output zone, so
@@ -583,7 +588,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   if {$lane < $lanes - 1} { set bottom [expr {$bottom + $region_inset}] }
   set region [odb::dbRegion_create $block lane$lane]
   $region setRegionType INCLUSIVE
-  set pieces [subtract_boxes [list $core_left $bottom $core_right $top] [list $output_zone $register_zone]]
+  set pieces [subtract_boxes [list $core_left $bottom $core_right $top] [list $output_zone]]
   foreach piece $pieces {
     lassign $piece x0 y0 x1 y1
     odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
