@@ -493,13 +493,83 @@ Every project check of ``make signoff`` passed in that run as well (floorplan, s
 four-state, 12 random-start runs, B1's scan shift and four-state check), and ``make b1_margins``,
 run afterwards in the same clone, put every endpoint group that B1 changes at +0.526 ns or more at
 ss (lane 0's last-of-event group the least). The candidate was not
-merged into main in this session, because the hand-off views and the notes that describe the
-final layout (doc/integration.rst and doc/spare_cells.rst, which cite the layout of b2dccb6) and
+merged into main at first, because the hand-off views and the notes that describe the final
+layout (doc/integration.rst and doc/spare_cells.rst, which then cited the layout of b2dccb6) and
 the README's figures would all have to be made again from it, and because it does not end the
-overflow either. It is the starting point for the next layout.
+overflow either.
 
-No change of this section was kept in the flow. The overflow of the final layout stays at 46 tracks at the
-first global route and 53 at the route of the repaired placement.
+It was merged afterwards as d9f4202, since it is better than the layout of b2dccb6 on setup
+(+0.853 against +0.601 ns), on B1's setup (+0.752 against +0.489 ns), at the last global route
+(22 against 53 tracks) and over six seeds, and no worse elsewhere but for the first route (61
+against 46 tracks) and hold (+0.055 against +0.090 ns). The views, the notes and the README's
+figures were made again from it, and whole sign-off 6 rebuilt it from a clean clone of 125050d
+(run record "Whole sign-off on the final layout", section Sixth run). It is the final layout. No
+other change of this section was kept.
+
+The router's stop, its margins and guided rerouting
+---------------------------------------------------
+
+These runs start from the clock-tree databases of ``tr_zc_s1`` and ``tr_zc_s5`` (the layout with
+the pin-side channels blocked and no register zone, 61 and 91 tracks at the first route), in one
+session each at 3 or 4 threads, with the flow files of 9a9fd47 and a2c9de4 (folders
+``build/tr_imp_*``, ``build/mg_*`` and ``build/ob_*``).
+
+How the router ends. Its log counts the overflow after each round. On ``tr_zc_s1`` the last edge
+short of raw tracks went at round 4, and the count then fell by 12 to 28% a round (224, 161, 130,
+103, 87, 73, 61) until the router ended at round 12 with "58 gcell edges exceed the adjusted
+capacity by 61 tracks; all have free tracks" (GRT-9010), with 38 of its 50 rounds unused. On the
+other seeds it ended at rounds 10 to 26, also while the count was still falling, and a limit of
+100 rounds ended at round 26 as well. The overflow left is at the pin layers: 29 tracks on met1
+and 20 on met2 on ``tr_zc_s1``, against 11 on met3 and 1 on met4, while met3 and met4 carry 43%
+and 27% of their adjusted capacity, so the plan of the 2D route fits and the layer assignment
+puts one wire too many on met1 or met2 at those edges.
+
+Effort. ``set_effort high`` and ``top`` before the route gave 61 tracks, as at normal.
+
+Annealing after legalization. The placement stage legalizes but does not anneal, though the
+router's steps list ``improve_placement`` after ``detailed_placement`` and it weighs room for
+routes. With it after the legalization of the placement stage (``tr_imp_s1`` to ``s3``), the
+first route left 78, 59 and 64 tracks at seeds 1 to 3, against 61, 48 and 22.
+
+Stricter capacity as a guide. A route with every layer adjustment 0.05 or 0.10 higher, counted
+afterwards against the nominal capacity by an incremental route with nothing to redo (which
+rereads the capacity, since it reported 61 again after the nominal route), left 78 and 76 tracks
+(``mg_tight``): the router stops on the same rule, sooner.
+
+Guided rerouting. Each round put narrow routing obstructions (0.2 um wide) into every gcell that
+an earlier round had left over capacity, covering on each layer of the edge's direction the share
+of tracks that the layer's adjustment takes, so that the raw tracks there equal the adjusted
+capacity and the router cannot leave those edges over it; then a full route, the obstructions
+removed, and the count against the nominal capacity as above. Over eight rounds it read 53, 78,
+92, 86, 118, 101, 95 and 90 tracks on ``tr_zc_s1`` (``ob_s1_a10``; the same with
+``-keep_to_tracks``) and 109 to 81 on ``tr_zc_s5``; covering 1.2 times that share, 88 to 207;
+covering 60% of the tracks, 222, 1,916 and 2,981 (``ob_s1_60``). The wires that leave a guided
+gcell overflow its neighbours, so the rounds do not converge. None of this was kept.
+
+Long nets on the upper layers. Since the overflow is at met1 and met2, every signal net whose
+pins span more than 400, 200 or 100 um (2,264, 6,445 and 13,103 nets) was given met3 to met4 by
+``set_net_routing -layers``, the way into its pins left free (``mg_long``). The first route left
+103, 73 and 290 tracks against 61: the nets' vias and the pin layers near their ends take more
+than the wires give back.
+
+Margins (a probe, not a change). On the same two databases, with the layer adjustments lowered
+(``mg_adj_s1``, ``mg_adj_s5``):
+
+===========================================  ============  ============
+Layer adjustments met1, met2, met3, met4     ``tr_zc_s1``  ``tr_zc_s5``
+===========================================  ============  ============
+0.45, 0.35, 0.15, 0.15 (the flow's)          61            91
+0.45, 0.35, 0.10, 0.10                       30            46
+0.40, 0.30, 0.15, 0.15                       8             7
+0.40, 0.30, 0.10, 0.10                       5             1
+0.35, 0.25, 0.10, 0.10                       2             1
+===========================================  ============  ============
+
+At the lowest margins the edge that is left on both is the gcell at the south-east corner of
+lane 1's hit buffer (capacity 9, usage 10), whose row the macro covers by 3.4 um. So the overflow
+of this layout is about one track in twenty of the margin on 50 to 90 edges, and one corner that
+stays over at any of these margins. The margins were not lowered: the plan's rule is measured
+against them, and a cut made only to pass it would move no wire. They stay as they are.
 
 Overflow check
 --------------
@@ -543,8 +613,9 @@ scratch route stage through detailed routing, no check      48.2 s      not run
 Not checked
 -----------
 
-* Overflow is not zero: 46 tracks at the first global route and 53 at the route of the repaired
-  placement on the layout of b2dccb6. The route stage of cead783 stopped on every layout of this
+* Overflow is not zero: 61 tracks at the first global route and 22 at the route of the repaired
+  placement on the final layout (flow files of a2c9de4), against 46 and 53 on the layout of
+  b2dccb6. The route stage of cead783 stopped on every layout of this
   flow until the pending list named the overflow, so CI now passes with it listed. The router
   stops once no gcell edge is short of raw tracks, so the last tracks, one over on an edge, are
   not worked on.
