@@ -571,6 +571,11 @@ of this layout is about one track in twenty of the margin on 50 to 90 edges, and
 stays over at any of these margins. The margins were not lowered: the plan's rule is measured
 against them, and a cut made only to pass it would move no wire. They stay as they are.
 
+Moving capacity from the pin layers to the upper ones at about the same total, with the
+adjustments at 0.50, 0.40, 0.05 and 0.05 and at 0.55, 0.45, 0 and 0 (``mg_shift``), left 100 and
+285 tracks on ``tr_zc_s1``. This points to the ways into pins on met1 and met2, which the upper
+layers cannot take, rather than to a lack of upper tracks; the nets of each edge were not traced.
+
 Overflow check
 --------------
 
