@@ -8,14 +8,14 @@ clocks (``clk`` and ``pclk``) and a reset for each. Its function and registers a
 doc/interface.rst. You receive it as two steppings, A0 and B1, which have the same ports, pins and
 abstract.
 
-Every figure below comes from the final layout, built from the flow files of commits ``b2dccb6``
-and ``652df36`` (``build/layout``), and from B1 made on it (``build/b1/layout``). The timing views, the integration
+Every figure below comes from the final layout, built from the flow files of commit ``a2c9de4``
+(``build/layout``), and from B1 made on it (``build/b1/layout``). The timing views, the integration
 constraints and their comparison with flat timing are those of ``make views`` on these two layouts
-(run record "Hand-off views", section Views of the final layout). The clock arrivals measured inside
-the block come from the project's clock report (``flow/clock_report.tcl``) on the extracted
-parasitics of the final A0. Power, static drop and the scan shift come from whole sign-off 4, the
-run of ``make signoff`` at commit ``bec5c56`` on the same layout, in which the sign-off command
-ended with SIGNOFF PASS for A0 and for B1.
+(run record "Hand-off views", section Views of the layout of a2c9de4). The clock arrivals measured
+inside the block come from the project's clock report (``flow/clock_report.tcl``) on the extracted
+parasitics of the final A0. Power, static drop and the scan shift come from whole sign-off 6, the
+run of ``make signoff`` in a clean clone of commit ``125050d``, which rebuilt the same layout and
+in which the sign-off command ended with SIGNOFF PASS for A0 and for B1.
 
 
 Views
@@ -83,7 +83,7 @@ Coordinates are the pin centres in the block's own frame (um).
    * - east
      - 66
      - met3
-     - y 1051.6 to 1182.2
+     - y 1053.0 to 1183.5
      - ``out_valid``, ``out_ready``, ``out_data[63:0]``
    * - north
      - 124
@@ -98,22 +98,22 @@ Coordinates are the pin centres in the block's own frame (um).
    * -
      -
      -
-     - x 1164.5 to 1184.7
+     - x 1158.0 to 1170.0
      - ``rst_n``, ``test_mode``, ``presetn``, among the APB ports
    * -
      -
      -
-     - x 1120.3 to 1199.5
+     - x 1120.3 to 1208.7
      - APB ports and ``irq``, with ``apb_paddr[1:0]`` at x 2102.0 and 2102.9
    * -
      -
      -
-     - x 1319.1
+     - x 1298.8
      - ``scan_en``
    * -
      -
      -
-     - x 1400.0 to 1501.2
+     - x 1400.0 to 1499.4
      - ``scan_out[15:0]``, on both sides of ``pclk`` and ``clk``
    * -
      -
@@ -183,21 +183,21 @@ arrival at the block's reference register, at that corner.
      - tt
      - ff
    * - ``clk``, registers and SRAM clock pins, from an ideal edge at the pin (model)
-     - 4.23 to 4.88
-     - 2.27 to 2.65
-     - 1.48 to 1.70
+     - 4.09 to 4.70
+     - 2.22 to 2.57
+     - 1.45 to 1.69
    * - ``clk``, reference register, early and late (integration constraints)
-     - 4.37 and 4.83
-     - 2.36 and 2.61
-     - 1.53 and 1.69
+     - 4.32 and 4.77
+     - 2.33 and 2.58
+     - 1.52 and 1.68
    * - ``pclk``, registers, from an ideal edge at the pin (model)
-     - 1.87 to 2.05
-     - 1.03 to 1.13
-     - 0.68 to 0.74
+     - 1.84 to 2.05
+     - 1.01 to 1.12
+     - 0.66 to 0.73
    * - ``pclk``, reference register, early and late (integration constraints)
-     - 1.98 and 2.19
-     - 1.09 and 1.20
-     - 0.72 and 0.80
+     - 1.97 and 2.18
+     - 1.08 and 1.19
+     - 0.71 and 0.78
 
 The model latencies are the clock tree paths of the Liberty models at zero input slew, without
 the port driver and without derates. The reference arrivals include the ``buf_4`` driver and the
@@ -211,20 +211,20 @@ the port driver and without derates. The reference arrivals include the ``buf_4`
      - ss
      - ff
    * - ``clk`` registers (20,813)
-     - 4.326 to 4.801, mean 4.599
-     - 1.509 to 1.685, mean 1.609
+     - 4.295 to 4.746, mean 4.544
+     - 1.505 to 1.687, mean 1.597
    * - ``clk`` SRAM clock pins (16)
-     - 4.499 to 4.969
-     - 1.571 to 1.733
+     - 4.249 to 4.854
+     - 1.499 to 1.743
    * - ``clk`` port registers (287), from the mean
-     - -0.177 to +0.139
-     - -0.056 to +0.039
+     - -0.173 to +0.127
+     - -0.058 to +0.077
    * - ``pclk`` registers (90)
-     - 1.979 to 2.163, mean 2.083
-     - 0.717 to 0.779, mean 0.756
+     - 1.959 to 2.170, mean 2.072
+     - 0.704 to 0.775, mean 0.745
    * - ``pclk`` port registers (83), from the mean
-     - -0.103 to +0.080
-     - -0.039 to +0.024
+     - -0.113 to +0.098
+     - -0.041 to +0.030
 
 Every port register lies within the window that the clock report holds it to (0.3 ns for
 ``clk``, 0.4 ns for ``pclk``). Note that the insertion delay of ``clk`` is large, nearly half the
@@ -247,11 +247,11 @@ register. The constraints of sign-off keep that credit. The loss is the same for
      - ss
      - ff
    * - ``clk`` (``hit_ready``, ``out_valid``, ``out_data``)
-     - 0.150 to 0.277
-     - 0.024
+     - 0.066
+     - 0.025
    * - ``pclk`` (``apb_prdata``, ``apb_pslverr``, ``irq``)
-     - 0.129
-     - 0.046
+     - 0.060 to 0.162
+     - 0.023 to 0.054
 
 The crossings between ``clk`` and ``pclk`` are inside the block, where the integration
 constraints bound them to 9.6 ns.
@@ -314,7 +314,7 @@ the chains shift. To return to ``func``:
 
 Both resets must be asserted before ``test_mode`` falls, so that no state loaded by scan starts an
 access. Capture (``test_mode`` 1, ``scan_en`` 0) is not a signed-off mode. The scan shift
-simulation of whole sign-off 4 shifted all 16 chains (20,903 flops) of the final A0 in this
+simulation of whole sign-off 6 shifted all 16 chains (20,903 flops) of the final A0 in this
 order. In ``func`` the scan ports carry no data and the integration constraints set them false.
 
 Every clock gate is open while ``scan_en`` is 1, so the SRAMs are clocked while their selects and
@@ -362,8 +362,8 @@ SRAM power
 
 The 11 SRAMs (six 256x32, five 512x32) take ``vccd1`` and ``vssd1`` from ``VPWR`` and ``VGND``
 through their met4 rings and the met5 straps that cross them, so the block needs no second supply.
-On the testbench's sustained workload at tt the block drew 124.3 mW in whole sign-off 4, of which
-81.1 mW was in the SRAMs and 30.5 mW in the clock network. This figure comes from the kit's
+On the testbench's sustained workload at tt the block drew 123.1 mW in whole sign-off 6, of which
+81.1 mW was in the SRAMs and 29.2 mW in the clock network. This figure comes from the kit's
 typical-only SRAM views plus the 6 mW for each macro that the specification sets, so it is an
 estimate.
 
@@ -371,10 +371,10 @@ IR drop
 -------
 
 The specification allows 3% of static drop on each rail, from the chip's supply to the cells, and
-the drops of the chip's grid and the block's add. In whole sign-off 4 the block's own grid dropped
-0.76% (13.6 mV) on ``VPWR``, at a clock buffer beside the status cluster (x 1616.0, y 644.6), and
-0.62% (11.1 mV) on ``VGND`` (x 1558.5, y 641.9) from its strap ends, with each SRAM at 6 mW. Your
-grid may therefore drop at most 2.24% (40.4 mV at 1.80 V) up to the block's strap ends.
+the drops of the chip's grid and the block's add. In whole sign-off 6 the block's own grid dropped
+0.84% (15.2 mV) on ``VPWR``, at a clock buffer east of the status cluster (x 1635.8, y 644.6), and
+0.85% (15.2 mV) on ``VGND`` (x 1661.5, y 641.9) from its strap ends, with each SRAM at 6 mW. Your
+grid may therefore drop at most 2.15% (38.7 mV at 1.80 V) up to the block's strap ends.
 
 
 Abstract
@@ -398,16 +398,16 @@ B1 is a metal-only change of A0 (doc/interface.rst, section B1 stepping), made o
 For integration:
 
 * The ports, the pins and the abstract are the same, and the two abstracts are byte-identical.
-* B1 adds, removes, moves and resizes no cell. It reconnects 87 spare cells in metal. The layer
+* B1 adds, removes, moves and resizes no cell. It reconnects 86 spare cells in metal. The layer
   comparison of B1 with the final A0 found no difference through li1 (run record "B1 sign-off
-  configuration and margins", section Whole sign-off of B1 on bec5c56).
+  configuration and margins", section Whole sign-off of B1 on 125050d).
 * The netlist differs in those connections and in the nets that the router moved. Use each
   stepping's own netlist, SPEF and models.
 * B1's clock arrivals lie within 7 ps of A0's at every corner in the integration constraints.
-  Its slack at the sample ports lies within 5 ps of A0's at ss.
-* B1's whole sign-off ended SIGNOFF PASS with +0.489 ns of setup and +0.090 ns of hold, against
-  +0.601 ns and +0.090 ns for A0, 124.3 mW and 0.76% of drop. In the flow's own timer every
-  endpoint group that B1 changes has at least +0.359 ns of setup at ss and +0.140 ns of hold at
+  Its slack at the sample ports lies within 11 ps of A0's at ss (``apb_prdata[0]``).
+* B1's whole sign-off ended SIGNOFF PASS with +0.752 ns of setup and +0.054 ns of hold, against
+  +0.853 ns and +0.055 ns for A0, 123.1 mW and 0.85% of drop. In the flow's own timer every
+  endpoint group that B1 changes has at least +0.526 ns of setup at ss and +0.143 ns of hold at
   ff.
 * B1 on the final A0 is proved equal to the RTL with the B1 changes, from the end of a reset of
   one tick of each clock (that run record, section Equivalence).

@@ -148,8 +148,9 @@ Gate counts
 
 The specification's bound of 30 gates is read for each copy of the changed
 logic, so the pairing change is counted per lane. The counts below are those
-of the change on the routed A0 database of commit ``b2dccb6``
-(``make b1_layout``, folder ``build/b1/layout``), built from spare cells alone,
+of the change on the routed A0 database of the flow files of commit ``a2c9de4``,
+which whole sign-off 6 rebuilt from ``125050d`` (``make b1_layout``, folder
+``build/b1/layout``), built from spare cells alone,
 with every other cell left as it is and only pins reconnected.
 
 .. list-table::
@@ -162,10 +163,10 @@ with every other cell left as it is and only pins reconnected.
      - Copies
      - Total
    * - charge-sharing pairing
-     - 24 gates: 6 MUX2 of size 2, 6 MUX2 of size 4, 6 AOI21, 6 NAND2; 25 in lane 0
+     - 24 gates: 6 MUX2 of size 2, 6 MUX2 of size 4, 6 AOI21, 6 NAND2
      - 0
      - 3 (one a lane)
-     - 73 gates, no flop
+     - 72 gates, no flop
    * - hit-overflow status
      - 12 gates: 3 AOI21, 3 MUX2, 2 OR2, 2 NAND2, 1 NOR2, 1 INV
      - 2
@@ -178,8 +179,8 @@ input) and one for the clearing of the shared flag (AOI21 on the hold enable
 of the flag register). The last-of-event flag needs no gate of its own, since it reads the
 column-retire net. Where repair has left an inverted copy of a column pick
 that also feeds other logic, that copy gets an inverted column retire of its
-own, one more MUX2. The databases of commits ``9b103ce`` and ``b2dccb6`` have
-one such copy in lane 0, and that of ``55474a0`` had none.
+own, one more MUX2. The databases of commits ``9b103ce`` and ``b2dccb6`` had
+one such copy in lane 0, and those of ``55474a0`` and ``a2c9de4`` none.
 The overflow status takes two OR2 for the set, an AOI21
 and a MUX2 for the status register, a MUX2 for the mask register, an AOI21
 and an INV for the interrupt, and an AOI21 and two NAND2 for read-data bit 8.
@@ -213,8 +214,9 @@ Nothing in A0 reads the loop's shared flags (``cathode_shared``), so global
 placement would leave them near the ranking stage that loads them, up to
 1.1 mm from the loop cluster. Placement therefore moves each flag, the gate
 that drives its data and the gates that feed only that gate below the loop
-cluster before legalization (``flow/place.tcl``). On the database of commit
-``b2dccb6`` every flag lies within 46 um of the centre of its loop cluster.
+cluster before legalization (``flow/place.tcl``). On the database of the flow
+files of ``a2c9de4`` every flag lies within 45 um of the centre of its loop
+cluster (the mean of its cells' origins).
 
 .. list-table::
    :header-rows: 1
@@ -340,13 +342,14 @@ is in the run record "B1 sign-off configuration and margins".
 Results on the final A0 database
 ================================
 
-Both changes were made on the A0 database of commit ``b2dccb6`` (folder
-``build/layout``, the same ``6_eco`` DEF as whole sign-off 4 at ``bec5c56``)
-from 87 spare cells, with no cell added, removed, moved or resized (folder
-``build/b1/layout``). The figures below come from the flow's own extraction
-and timer, one corner a session (``make b1_margins`` on both databases), and
-from the B1 checks of that ``make signoff`` (run record "B1 sign-off
-configuration and margins", section Whole sign-off of B1 on bec5c56).
+Both changes were made on the A0 database of the flow files of commit ``a2c9de4``
+(folder ``build/layout`` of the clean clone of ``a2c9de4``, the same ``6_eco`` DEF
+as whole sign-off 6 of ``125050d``) from 86 spare cells, with no cell added,
+removed, moved or resized (folder ``build/b1/layout``). The figures below come
+from the flow's own extraction and timer, one corner a session
+(``make b1_margins`` on both databases, in that clone), and from the B1 checks of
+that ``make signoff`` (run record "B1 sign-off configuration and margins",
+section Whole sign-off of B1 on 125050d).
 
 .. list-table::
    :header-rows: 1
@@ -356,20 +359,20 @@ configuration and margins", section Whole sign-off of B1 on bec5c56).
      - A0
      - B1
    * - Setup WNS at ss, max rules (ns)
-     - +0.484
-     - +0.359
+     - +0.599
+     - +0.526
    * - Worst setup of the groups that B1 changes, ss (ns)
-     - +0.579
-     - +0.359
+     - +0.599
+     - +0.526
    * - Hold WNS at ff, min rules (ns)
-     - +0.089
-     - +0.089
+     - +0.005
+     - +0.005
    * - Worst hold of the groups that B1 changes, ff (ns)
-     - +0.140
-     - +0.140
+     - +0.143
+     - +0.143
    * - Spare cells used
      - 0
-     - 87 (85 gates, 2 flops)
+     - 86 (84 gates, 2 flops)
    * - Scan shift of all 16 chains
      - pass
      - pass
@@ -383,5 +386,9 @@ configuration and margins", section Whole sign-off of B1 on bec5c56).
      - SIGNOFF PASS
      - SIGNOFF PASS
 
-Of the paths that B1 changes, the tightest at ss run into read-data bit 8
-through the status cluster (+0.359 ns), which is also B1's worst path.
+Of the paths that B1 changes, the tightest at ss run from lane 0's loop
+candidates into its last-of-event register (+0.526 ns in the flow's timer,
++0.752 ns in B1's sign-off), which is also B1's worst path. In A0 the worst
+group is lane 0's valid pairs (+0.599 ns), which B1 leaves as it is. The
+hold WNS of +0.005 ns in the flow's timer lies outside these groups; sign-off
+reads +0.055 ns for A0 and +0.054 ns for B1.

@@ -149,6 +149,20 @@ credit, now 0.150 to 0.277 ns for the ``clk`` outputs and 0.129 ns for the ``pcl
 ss. The two abstracts are byte-identical. B1's resolved port delays lie within 7 ps of A0's at
 every corner.
 
+Views of the layout of a2c9de4
+------------------------------
+
+``make views`` ran in the clean clone of ``a2c9de4`` on its final A0 and on B1 made on it, after
+that clone's ``make signoff`` (``build/handoff``, about 2 minutes for both). The A0 DEF of that
+clone is identical to the one that whole sign-off 6 rebuilt from ``125050d`` (sha256
+``22336996b68e``). The largest difference of the model from flat timing over the eleven ports was
+-0.006 ns at ss (setup, ``hit_ready[1]`` and ``out_data[7]``) and -0.002 ns for hold, and 0.001 ns
+at ff, for A0 and for B1. The integration constraints are tighter than sign-off at the outputs by
+the shared clock path's credit, 0.066 ns for the ``clk`` outputs and 0.060 to 0.162 ns for the
+``pclk`` outputs at ss (``irq`` the most), 0.023 to 0.054 ns at ff. The two abstracts are
+byte-identical. B1's resolved port delays lie within 6.6 ps of A0's at ss, 3.2 ps at tt and 3.7 ps
+at ff, and its flat setup slack at the sample ports within 11 ps of A0's at ss.
+
 What was not checked
 --------------------
 
