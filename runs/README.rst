@@ -37,6 +37,10 @@ whole sign-off 4      bec5c56  3      eco           +0.601 SO  0 SO  +0.090 SO  
 whole sign-off 4, B1  bec5c56  3      eco, B1       +0.489 SO  0 SO  +0.090 SO  46        0 SO      3,842,071   B1 sign-off configuration and margins
 whole sign-off 5      f4292a3  3      eco           +0.601 SO  0 SO  +0.090 SO  46        0 SO      3,842,071   Whole sign-off on the final layout
 whole sign-off 5, B1  f4292a3  3      eco, B1       +0.489 SO  0 SO  +0.090 SO  46        0 SO      3,842,071   Whole sign-off on the final layout
+channels, no zone     a2c9de4  3      eco           +0.853 SO  0 SO  +0.055 SO  22        0 SO      3,850,654   Global route overflow at lane 1's gap
+channels, B1          a2c9de4  3      eco, B1       +0.752 SO  0 SO  +0.054 SO  22        0 SO      3,850,654   Global route overflow at lane 1's gap
+whole sign-off 6      125050d  3      eco           +0.853 SO  0 SO  +0.055 SO  22        0 SO      3,850,654   Whole sign-off on the final layout
+whole sign-off 6, B1  125050d  3      eco, B1       +0.752 SO  0 SO  +0.054 SO  22        0 SO      3,850,654   Whole sign-off on the final layout
 ====================  =======  =====  ============  =========  ====  =========  ========  ========  ==========  ====================================================
 
 The trial routing and the three-lane trial ran on working trees over the commits named, which
@@ -60,4 +64,10 @@ the route stage of cead783 stops on its overflow. The row "straps in channels" i
 placement, tree, route and ECO stages of the flow files of b2dccb6 and 652df36 from main's
 floorplan), timed by the flow's own extraction and timer; main's build and the clean clone of
 bec5c56 gave the same ``6_eco`` DEF. Its trials at global route are listed in their record, not
-here. Whole sign-off 4 of B1 read the B1 made in the same ``make signoff``. Whole sign-off 5 rebuilt byte-identical A0 and B1 DEFs in a fresh clone of f4292a3 and repeated every figure of the fourth.
+here. Whole sign-off 4 of B1 read the B1 made in the same ``make signoff``. Whole sign-off 5 rebuilt byte-identical A0 and B1 DEFs in a fresh clone of f4292a3 and repeated every figure of the fourth. The rows
+"channels, no zone" and "channels, B1" are the whole ``make signoff`` in a fresh clone of the
+branch ``candidate-channels`` (a2c9de4), before it was merged as d9f4202; whole sign-off 6
+rebuilt byte-identical A0 and B1 DEFs from 125050d and repeated every figure. The rows of
+b2dccb6 to f4292a3 give the overflow of the first global route (46 tracks; the route of the
+repaired placement, which detailed routing started from, left 53), and the rows from a2c9de4 on
+give that of the route that detailed routing started from (22 tracks; the first left 61).

@@ -455,6 +455,32 @@ netlist, the SRAM read capture on B1's own extraction (+0.553, +0.235 and +0.120
 report (4.336 to 4.803 ns at ss, 1.511 to 1.687 ns at ff) and the spare-cell report, and the
 ``make signoff`` ended with exit 0.
 
+Whole sign-off of B1 on 125050d
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``125050d`` built B1 on the final A0
+of the flow files of a2c9de4 (``7_b1`` DEF sha256 ``8efc04b56177``, the same as in the fresh clone
+of a2c9de4 before the merge) and ran its whole sign-off from about 19:54 to 20:50 (run record
+"Whole sign-off on the final layout", section Sixth run)::
+
+   PASS  slack        45 of 45 items passed, 598 s
+   PASS  frozen       6 of 6 items passed, 786 s
+   PASS  drc          3 of 3 items passed, 3270 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS czt_recon_b1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup was +0.752 ns (lane 0's loop candidates into its last-of-event register, which B1 rewires)
+and hold +0.054 ns. B1 uses 86 spare cells: 24 gates in each lane's copy of the pairing, since
+this A0 has no inverted copy of a column pick, and 12 gates and 2 flops for the status
+(doc/spare_cells.rst). B1's own checks passed in the same ``make signoff``: the layer comparison
+(21 layers in 430 s; li1 holds 89 more shapes in B1, whose union is A0's), the scan shift and
+four-state check of the B1 netlist, the SRAM read capture on B1's own extraction (+0.517, +0.226
+and +0.117 ns), the clock report (4.298 to 4.760 ns at ss, skew 0.462 ns; 1.507 to 1.687 ns at
+ff) and the spare-cell report (4 nets left with a driver and no load). In the fresh clone of
+a2c9de4, ``make b1_margins`` put every endpoint group that B1 changes at +0.526 ns or more at ss
+and +0.143 ns or more at ff in the flow's timer, and ``make b1_equiv`` proved that B1 equal to the
+patched RTL (EQUIVALENT).
+
 Not checked
 -----------
 

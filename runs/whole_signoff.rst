@@ -363,3 +363,88 @@ Not checked in the fifth run
 - Global routing still leaves overflow, which stands in the pending list, so the run was not a
   release run.
 
+
+Sixth run, commit 125050d
+-------------------------
+
+The sixth run signs off the layout with the east column's pin-side channels blocked and no
+register zone (flow files of a2c9de4, merged as d9f4202; run record "Global route overflow at lane
+1's gap", section Rerouting, capacity and the pin edges). 125050d adds only the pending row's new
+figures. ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 125050d with an empty
+build folder from 18:48. Synthesis and the layout took four minutes, and the rebuilt ``6_eco`` DEF
+(sha256 ``22336996b68e``) and B1's ``7_b1`` DEF (``8efc04b56177``) are byte-identical to those of
+the same ``make signoff`` in a fresh clone of a2c9de4 on the branch, run before the merge. The
+route stage logged::
+
+   route: global routing leaves 61 tracks of overflow in 55 gcells
+   route: global routing of the repaired placement leaves 22 tracks of overflow in 20 gcells
+
+A0's sign-off ended SIGNOFF PASS at 19:53::
+
+   PASS  slack        45 of 45 items passed, 570 s
+   PASS  lvs          11 of 11 items passed, 1939 s
+   PASS  drc          3 of 3 items passed, 3585 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS czt_recon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its own checks passed on the same database: the floorplan check (58.0% at the start, 58.5% as
+placed), the scan shift, the four-state check, the 12 random-start runs ("12 passed, 0 failed",
+twice), the SRAM read capture and the clock report::
+
+   sram capture: PASS, corner slow, ... worst margin +0.517 ns
+   sram capture: PASS, corner typical, ... worst margin +0.226 ns
+   sram capture: PASS, corner fast, ... worst margin +0.117 ns
+   clock report: clk registers 20813, insertion delay 4.295 to 4.746 ns, mean 4.544 ns, skew 0.451 ns
+   clock report: clk port registers 287, -0.173 to +0.127 ns from the mean, within the 0.300 ns window
+   clock report: clk registers 20813, insertion delay 1.505 to 1.687 ns, mean 1.597 ns, skew 0.182 ns
+
+=========================================  ==========================  ==========================
+Figure                                     Whole sign-off 5,           Whole sign-off 6,
+                                           f4292a3                     125050d
+=========================================  ==========================  ==========================
+global route overflow, first route         46 tracks, 46 edges         61 tracks, 58 edges
+overflow, last route before detail         53 tracks, 52 edges         22 tracks, 21 edges
+``clk`` insertion at ss (clock report)     4.326 to 4.801 ns           4.295 to 4.746 ns
+skew at ss / ff                            0.475 / 0.176 ns            0.451 / 0.182 ns
+SRAM read capture, ss / tt / ff            +0.553 / +0.235 / +0.120    +0.517 / +0.226 / +0.117
+worst setup / hold (sign-off)              +0.601 / +0.090 ns          +0.853 / +0.055 ns
+cell area (sign-off)                       1,212,310 um2               1,220,893 um2
+utilization after the ECO stage            60.8%                       60.9%
+static drop, VPWR / VGND                   0.76% / 0.62%               0.84% / 0.85%
+power on the workload, tt                  124.3 mW (30.5 clock)       123.1 mW (29.2 clock)
+clock slew at tt                           147 ps                      140.6 ps
+=========================================  ==========================  ==========================
+
+Setup gained 0.25 ns: the worst path is now inside lane 0's ranking stage
+(``anode_time_row[0]`` to ``valid_pairs[31]``), where it had been the ``out_ready`` input into the
+output buffer. Hold lost 35 ps at ff. The drop on VGND rose from 0.62% at a clock buffer
+(x 1558.5, y 641.9) to 0.85% at a register of the register file (x 1661.5, y 641.9), in the same
+row; the cause of the rise was not analysed.
+
+B1's sign-off ended SIGNOFF PASS at 20:50 (run record "B1 sign-off configuration and margins",
+section Whole sign-off of B1 on 125050d)::
+
+   PASS  frozen       6 of 6 items passed, 786 s
+   PASS  drc          3 of 3 items passed, 3270 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS czt_recon_b1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+B1's own checks followed: the layer comparison ("PASS, no difference on any layer through li1",
+21 layers in 430 s), the scan shift and four-state check of the B1 netlist, B1's SRAM read capture
+(+0.517, +0.226 and +0.117 ns), its clock report (4.298 to 4.760 ns at ss, skew 0.462 ns) and the
+spare-cell report (4 nets left with a driver and no load). Last, the proof of the final A0 netlist
+against the RTL ended EQUIVALENT at 21:04 at its first try, and the ``make signoff`` ended with no
+failing step, so with exit 0. The record in ``runs/signoff.csv`` took the new figures of both
+(setup, hold, power, cell area, wire length and endpoint counts); it is the same as that of the
+fresh clone of a2c9de4. HOME pointed to an empty folder inside the clone, which git does not
+track.
+
+Not checked in the sixth run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The command's notes are as in the third run; the register-level proof now leaves 389 of
+  62,063 compare points to random cycles (388 in the fifth run).
+- Global routing still leaves overflow, which stands in the pending list, so the run was not a
+  release run.
+- The hand-off views, the B1 margins and B1's proof were made in the fresh clone of a2c9de4 on
+  byte-identical A0 and B1 DEFs, not in this clone.

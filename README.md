@@ -10,7 +10,7 @@ three lanes, the lane count whose synthesized size comes nearest the planned 90,
 
 ![Routed layout of czt_recon](runs/czt_recon.png)
 
-**A0 and B1 are signed off.** The whole sign-off of commit f4292a3 (whole sign-off 5), started
+**A0 and B1 are signed off.** The whole sign-off of commit 125050d (whole sign-off 6), started
 from a clean clone by `make signoff SIGNOFF_FLAGS=--record`, read the routed A0 database after the
 ECO stage in both modes at three corners and ended SIGNOFF PASS with 29 checks passed, and B1,
 made from A0's spare cells on that database in the same `make signoff`, ended SIGNOFF PASS with
@@ -22,47 +22,49 @@ a release run allows nothing open.
 ## Targets and results
 
 Each figure names the run and commit that made it (runs/README.rst lists the runs). Figures
-through an SRAM rest on the kit's typical-only abstract views and are estimates. Whole sign-off 5
-read the layout that a clean clone of f4292a3 built; its flow files are those of b2dccb6 and
-652df36. The clone, whole sign-off 4 of bec5c56 and main's own build gave the same `6_eco` DEF
-(sha256 a13fa774125f) and B1 DEF (4dcd1291a9de), and runs 4 and 5 gave the same figures.
+through an SRAM rest on the kit's typical-only abstract views and are estimates. Whole sign-off 6
+read the layout that a clean clone of 125050d built. Its flow files are those of a2c9de4, the
+layout with the east column's pin-side channels blocked and no register zone (merged as d9f4202),
+which replaced the layout of b2dccb6 (whole sign-off 5, f4292a3). A clean clone of a2c9de4 gave
+the same `6_eco` DEF (sha256 22336996b68e) and B1 DEF (8efc04b56177) and the same figures; the hand-off
+views, the B1 margins and B1's proof were made in that clone.
 
 ### A0
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 104 MHz (9.615 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns uncertainty | +0.601 ns worst setup slack, both modes (+0.283 ns before) | whole sign-off 5, f4292a3 |
-| Hold | at the fast corner too, 50 ps uncertainty | +0.090 ns worst hold slack, every corner and mode | whole sign-off 5, f4292a3 |
-| APB clock | 50 MHz, asynchronous to the core clock | 20 ns; crossings bounded by 9.6 ns maximum delays; crossing check passes | whole sign-off 5, f4292a3 |
-| Modes | `func`, and `shift` at 25 MHz | both timed at three corners, 45 of 45 slack items | whole sign-off 5, f4292a3 |
-| Hit inputs, interaction output, APB | 3.8, 4.8 and 9 ns budgets on the west, east and north edges | the sdc and slack checks pass; pins as before (102 west, 66 east, 124 north) | whole sign-off 5, f4292a3 |
-| Outline | fixed at RTL freeze: die 2886.96 x 2227.68 um (6,431,223 um2), 58% starting utilization | goal on `die_area_um2` passes; 58.0% at the start, 58.5% placed, 61% after the ECO stage (3,842,071 um2 of cells and macros) | whole sign-off 5, f4292a3 |
-| Layers | signals met1 to met4, power met4 and met5 | no signal above met4, no strap above met5 | whole sign-off 5, f4292a3 |
-| Global route | no overflow before detailed routing | 46 tracks on 46 gcell edges at the first global route, 53 on 52 at the route of the repaired placement (140 and 148 before, 998 at first); all but one a single track on one edge; pending | whole sign-off 5, f4292a3 (route stage) |
-| Static IR drop | 3% per rail, each SRAM at 6 mW | 0.76% (13.6 mV) on VPWR, 0.62% (11.1 mV) on VGND, with met4 straps only in the macro channels (0.63% before), fed at the strap ends on the block edges | whole sign-off 5, f4292a3 |
-| Power | (estimate) | 124.3 mW, 81.1 mW of it in the SRAMs and 30.5 mW in the clock, on the workload at tt | whole sign-off 5, f4292a3 |
-| Throughput | one event every 16 cycles a lane | 16.000 cycles per event at `out_data` | whole sign-off 5, f4292a3 |
-| Commit to interaction | at most 10 cycles | 9 cycles by design, checked by two RTL assertions | whole sign-off 5, f4292a3 |
-| Size | about 90,000 cells, 14 SRAM macros at four lanes | 87,812 synthesized cells at three lanes (86,870 without buffers and ties), 11 SRAM macros | whole sign-off 5, f4292a3 |
-| Scan | full scan, 16 chains, clock gating | 16 chains of 20,903 flops; shift simulation and four-state check pass | whole sign-off 5, f4292a3 |
-| Clock tree | a designed tree; budgets of 3.5 ns insertion and 0.4 ns skew at ss (doc/plan.rst, section Clock structure) | 4.326 to 4.801 ns at ss (skew 0.475 ns), 1.509 to 1.685 ns at ff (0.176 ns); port registers within 0.177 ns of their mean; clock slew 147 ps at tt; both budgets missed (run record "Clock tree and SRAM read capture") | whole sign-off 5, f4292a3 |
-| SRAM read capture | at least 0.10 ns at every corner | +0.553 ns at ss, +0.235 ns at tt, +0.120 ns at ff | whole sign-off 5, f4292a3 |
-| Resets | each alone and both, at their minimum length, from a random start | 12 random-start runs (three cases, seeds 1 to 4) pass, twice in the same `make signoff` | whole sign-off 5, f4292a3 |
-| Gate-level, proofs, crossings | sign-off's gatesim, rtl, equiv, structure, crossings | all pass; the register-level proof leaves 388 of 62,063 compare points to random cycles; the project's proof of the final netlist against the RTL passes from the end of a reset, last in the same `make signoff` | whole sign-off 5, f4292a3 |
-| Bench, coverage, mutants | sign-off's bars | 16 of 16 items; 100% of lines and branches; 28 of 30 and 19 of 20 mutants caught | whole sign-off 5, f4292a3 |
-| DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) | whole sign-off 5, f4292a3 |
-| Slew and capacitance | Liberty's and the SDC's limits, 150 ps clock slew at tt | 0 pins over at every corner | whole sign-off 5, f4292a3 |
+| Core clock, setup | 104 MHz (9.615 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns uncertainty | +0.853 ns worst setup slack, both modes, in lane 0's ranking stage (+0.601 ns on the layout of b2dccb6) | whole sign-off 6, 125050d |
+| Hold | at the fast corner too, 50 ps uncertainty | +0.055 ns worst hold slack, every corner and mode | whole sign-off 6, 125050d |
+| APB clock | 50 MHz, asynchronous to the core clock | 20 ns; crossings bounded by 9.6 ns maximum delays; crossing check passes | whole sign-off 6, 125050d |
+| Modes | `func`, and `shift` at 25 MHz | both timed at three corners, 45 of 45 slack items | whole sign-off 6, 125050d |
+| Hit inputs, interaction output, APB | 3.8, 4.8 and 9 ns budgets on the west, east and north edges | the sdc and slack checks pass; 102 pins west, 66 east, 124 north | whole sign-off 6, 125050d |
+| Outline | fixed at RTL freeze: die 2886.96 x 2227.68 um (6,431,223 um2), 58% starting utilization | goal on `die_area_um2` passes; 58.0% at the start, 58.5% placed, 60.9% after the ECO stage (3,850,654 um2 of cells and macros) | whole sign-off 6, 125050d |
+| Layers | signals met1 to met4, power met4 and met5 | no signal above met4, no strap above met5 | whole sign-off 6, 125050d |
+| Global route | no overflow before detailed routing | 61 tracks on 58 gcell edges at the first global route, 22 on 21 at the route of the repaired placement (46 and 53 on the layout of b2dccb6, 998 at first); all but four a single track on one edge; pending | whole sign-off 6, 125050d (route stage) |
+| Static IR drop | 3% per rail, each SRAM at 6 mW | 0.84% (15.2 mV) on VPWR, 0.85% (15.2 mV) on VGND, with met4 straps only in the macro channels, fed at the strap ends on the block edges | whole sign-off 6, 125050d |
+| Power | (estimate) | 123.1 mW, 81.1 mW of it in the SRAMs and 29.2 mW in the clock, on the workload at tt | whole sign-off 6, 125050d |
+| Throughput | one event every 16 cycles a lane | 16.000 cycles per event at `out_data` | whole sign-off 6, 125050d |
+| Commit to interaction | at most 10 cycles | 9 cycles by design, checked by two RTL assertions | whole sign-off 6, 125050d |
+| Size | about 90,000 cells, 14 SRAM macros at four lanes | 87,812 synthesized cells at three lanes (86,870 without buffers and ties), 11 SRAM macros | whole sign-off 6, 125050d |
+| Scan | full scan, 16 chains, clock gating | 16 chains of 20,903 flops; shift simulation and four-state check pass | whole sign-off 6, 125050d |
+| Clock tree | a designed tree; budgets of 3.5 ns insertion and 0.4 ns skew at ss (doc/plan.rst, section Clock structure) | 4.295 to 4.746 ns at ss (skew 0.451 ns), 1.505 to 1.687 ns at ff (0.182 ns); port registers within 0.173 ns of their mean; clock slew 140.6 ps at tt; both budgets missed (run record "Clock tree and SRAM read capture") | whole sign-off 6, 125050d |
+| SRAM read capture | at least 0.10 ns at every corner | +0.517 ns at ss, +0.226 ns at tt, +0.117 ns at ff | whole sign-off 6, 125050d |
+| Resets | each alone and both, at their minimum length, from a random start | 12 random-start runs (three cases, seeds 1 to 4) pass, twice in the same `make signoff` | whole sign-off 6, 125050d |
+| Gate-level, proofs, crossings | sign-off's gatesim, rtl, equiv, structure, crossings | all pass; the register-level proof leaves 389 of 62,063 compare points to random cycles; the project's proof of the final netlist against the RTL passes from the end of a reset, last in the same `make signoff` | whole sign-off 6, 125050d |
+| Bench, coverage, mutants | sign-off's bars | 16 of 16 items; 100% of lines and branches; 28 of 30 and 19 of 20 mutants caught | whole sign-off 6, 125050d |
+| DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) | whole sign-off 6, 125050d |
+| Slew and capacitance | Liberty's and the SDC's limits, 150 ps clock slew at tt | 0 pins over at every corner | whole sign-off 6, 125050d |
 
 ### B1
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Metal-only change | no cell added, removed, resized or moved; nothing changed through li1 | 87 spare cells reconnected; sign-off's frozen check finds 0 changes to base layers, ports, pins, pin order, outline and clock tree, and its goals 0 cells added, removed, resized or moved; the layer comparison finds no difference on 21 layers through li1 | whole sign-off 5 of B1, f4292a3 |
-| Gate count | each change within 30 gates | 25 gates in lane 0's copy of the pairing and 24 in each of the others (73 in all), 12 gates and 2 flops for the hit-overflow status; 87 spare cells | whole sign-off 5 of B1, f4292a3 |
-| Function | the patched RTL | proved equal to the patched RTL (`make b1_equiv`) in main's build of the same B1 (DEF sha256 4dcd1291a9de); sign-off's equiv, gatesim and rtl checks pass; the B1 bench, its coverage and mutants run in its sign-off | whole sign-off 5 of B1, f4292a3 |
-| Timing | as A0 | sign-off's slack passes: +0.489 ns setup (B1's status read into read-data bit 8), +0.090 ns hold | whole sign-off 5 of B1, f4292a3 |
-| Electrical | Liberty's and the SDC's limits | 0 pins over at every corner; the interrupt register's new data and the long branches to the spare cells are driven by A0 buffers (eco/README.rst) | whole sign-off 5 of B1, f4292a3 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, among them frozen, goals 7 of 7, DRC and LVS clean, bench, 100% coverage, mutants 29 of 30 and 19 of 20, drop 0.76% | whole sign-off 5 of B1, f4292a3 |
+| Metal-only change | no cell added, removed, resized or moved; nothing changed through li1 | 86 spare cells reconnected; sign-off's frozen check finds 0 changes to base layers, ports, pins, pin order, outline and clock tree, and its goals 0 cells added, removed, resized or moved; the layer comparison finds no difference on 21 layers through li1 | whole sign-off 6 of B1, 125050d |
+| Gate count | each change within 30 gates | 24 gates in each lane's copy of the pairing (72 in all), 12 gates and 2 flops for the hit-overflow status; 86 spare cells | whole sign-off 6 of B1, 125050d |
+| Function | the patched RTL | proved equal to the patched RTL (`make b1_equiv`) in the clean clone of a2c9de4, on the same B1 (DEF sha256 8efc04b56177); sign-off's equiv, gatesim and rtl checks pass; the B1 bench, its coverage and mutants run in its sign-off | whole sign-off 6 of B1, 125050d |
+| Timing | as A0 | sign-off's slack passes: +0.752 ns setup (lane 0's loop candidates into its last-of-event register, which B1 rewires), +0.054 ns hold | whole sign-off 6 of B1, 125050d |
+| Electrical | Liberty's and the SDC's limits | 0 pins over at every corner; the interrupt register's new data and the long branches to the spare cells are driven by A0 buffers (eco/README.rst) | whole sign-off 6 of B1, 125050d |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, among them frozen, goals 7 of 7, DRC and LVS clean, bench, 100% coverage, mutants 29 of 30 and 19 of 20, drop 0.85% | whole sign-off 6 of B1, 125050d |
 
 ## Using the repository
 
@@ -84,7 +86,7 @@ read the layout that a clean clone of f4292a3 built; its flow files are those of
 | `make b1_signoff` | the whole sign-off of B1 (`signoff/czt_recon_b1.toml`), then the layer comparison with A0 through li1, the scan shift of the B1 netlist and B1's other own checks; `make signoff` runs it after A0 |
 | `make layer_compare b1_margins b1_spares` | the layer comparison alone, the worst slack of each endpoint group that B1 changes, and the spare cells used and left |
 
-CI runs `.ci/run`, which installs what the checks use and then calls `make ci`. On commit 6ec07d4 it passed in 1,751 s (29 minutes), and `.ci/run` in a fresh clone of d6a1666 with an empty HOME passed in 28 minutes. CI builds B1's layout and proves it equal to the patched RTL (`make b1_layout b1_equiv`), but leaves out the layer comparison, which runs in `make b1_signoff` and so in `make signoff`: in a fresh clone of d6a1666 the two GDS merges and the comparison took 7 minutes (the comparison 390 s), which would take CI past about 35 minutes. On b0d3a03 it had failed at the equivalence checker's refusal of its own certificate, which the runner now meets with a second proof (tools/README.rst).
+CI runs `.ci/run`, which installs what the checks use and then calls `make ci`. On commit 6ec07d4 it passed in 1,751 s (29 minutes), and `.ci/run` in a fresh clone of d6a1666 with an empty HOME passed in 28 minutes. On the final layout, `.ci/run` in a fresh clone of 125050d with an empty HOME passed in 2,179 s (36 minutes), run at a lower priority beside whole sign-off 6. CI builds B1's layout and proves it equal to the patched RTL (`make b1_layout b1_equiv`), but leaves out the layer comparison, which runs in `make b1_signoff` and so in `make signoff`: in a fresh clone of d6a1666 the two GDS merges and the comparison took 7 minutes (the comparison 390 s), which would take CI past about 35 minutes. On b0d3a03 it had failed at the equivalence checker's refusal of its own certificate, which the runner now meets with a second proof (tools/README.rst).
 
 ## Tools
 
@@ -121,33 +123,28 @@ patches in eco/ that make applies to a copy.
 ## Open items
 
 - Global routing does not end without overflow, as the plan asks before detailed routing. The
-  final layout leaves 46 tracks over the adjusted capacity on 46 gcell edges at the first global
-  route and 53 on 52 at the route of the repaired placement, all but one a single track over on
-  one edge, most of them east of lane 0's hit buffer and at the north-west corner of lane 2's
-  pair map (140 and 148 before the straps moved into the channels, 998 at first). The router
-  stops once no edge is short of raw tracks, and detailed routing ends with no violation. The
-  route stage stops on overflow unless the pending list names it, and it does
+  final layout leaves 61 tracks over the adjusted capacity on 58 gcell edges at the first global
+  route and 22 on 21 at the route of the repaired placement, all but four a single track over on
+  one edge, mostly in lane 1: at the south-east corner of its hit buffer, at the strap pair west
+  of its steering unit and in its ranking stage (46 and 53 on the layout of b2dccb6, 998 at
+  first). The router stops once no edge is short of raw tracks, and detailed routing ends with
+  no violation. The route stage stops on overflow unless the pending list names it, and it does
   (`global_route_overflow`), so release 1.0 cannot be declared. The run record "Global route
-  overflow at lane 1's gap" lists the trials and their seeds. The later ones (caps on the column
-  of cells east of lane 0's hit buffer, padding around the overflowing gcells, turned hit
-  buffers, a macro halo, placement without timing weights) left 20 to 1,040 tracks, and a 15%
-  capacity cut in one gcell alone moved the first route from 46 to 135 tracks. Rounds of
-  incremental rerouting of the nets at the overflow stop at 26 to 39 tracks, moving the cells
-  there makes it grow, and a lower density, routability-driven placement and macro pin edges
-  snapped to the gcell grid left 57 to 4,132. Blocking the east column's pin-side channels and
-  dropping the register file's zone from lane 0's region cleared the overflow at the pair maps
-  and beside lane 0's hit buffer, and left 19 to 91 tracks over six placement seeds, mostly at
-  lane 1's gap, against 19 to 238 for the final layout. Through the whole flow that layout left 61
-  and 22 tracks at the two routes, with +0.599 ns of setup slack in the flow's timer, and
-  on the branch `candidate-channels` (a2c9de4) a whole `make signoff` from a fresh clone ended with
-  exit 0: A0 and B1 SIGNOFF PASS, setup +0.853 ns and hold +0.055 ns, every project check passing.
-  It is not merged, since it does not end the overflow and the hand-off views and notes would have
-  to be made again from it; it is the starting point for the next layout (run record, section
-  "Rerouting, capacity and the pin edges").
-- The clock tree misses its budgets of 3.5 ns of insertion and 0.4 ns of skew at ss: 4.326 to
-  4.801 ns and 0.475 ns. The trunk from the north centre takes about 2.2 ns, three nets of 1 to
+  overflow at lane 1's gap" lists the trials. Blocking the east column's pin-side channels and
+  dropping the register file's zone (now in the flow) halved the overflow over six placement
+  seeds (19 to 91 tracks against 19 to 238), but no seed reached zero. The router ends 10 to 26
+  rounds into its 50 while the count still falls, and the overflow left is at met1 and met2,
+  where the layer assignment puts one wire too many while met3 and met4 have room. Annealing
+  after legalization, a higher effort, stricter capacity as a guide, long nets held to met3 and
+  met4, and rounds of routing obstructions at the overflowing gcells did not clear it (53 to
+  2,981 tracks, against 61 and 91 without). As a probe, the overflow falls to 1 or 2 tracks with every layer adjustment 0.10
+  lower, the edge left being the corner of lane 1's hit buffer; the margins were not lowered
+  (run record, section "The router's stop, its margins and guided rerouting").
+- The clock tree misses its budgets of 3.5 ns of insertion and 0.4 ns of skew at ss: 4.295 to
+  4.746 ns and 0.451 ns. The trunk from the north centre takes about 2.2 ns, three nets of 1 to
   1.7 mm at 0.7 ns a level (run record "Clock tree and SRAM read capture").
-- The clock slew at tt is 147 ps against the limit of 150 ps, at `u_bridge.apb_prdata[1]`.
+- The clock slew at tt is 140.6 ps against the limit of 150 ps, at
+  `u_bridge.request_wdata[28]`.
 - The proofs of the final netlists against the RTL start from the end of a reset of one tick of
   each clock, since each copy of a clock gate powers up in a state of its own.
 - Three mutants survive sign-off's draw, and no bench run that the specification allows can
@@ -155,5 +152,5 @@ patches in eco/ that make applies to a copy.
 - At the ports, a drop count whose clearing write wins over a same-cycle increment cannot be
   told from a correct design whose write lands a cycle later, since the specification leaves
   that timing free (design review item DR-23).
-- Sign-off's register-level proof rests 388 of 62,063 compare points on random cycles, and
+- Sign-off's register-level proof rests 389 of 62,063 compare points on random cycles, and
   every SRAM path, power and drop figure is an estimate from typical-only views.
