@@ -101,8 +101,9 @@ then uses as they stand (eco/README.rst, section Drivers of the tapped nets):
        and write-data bit 8 (status cluster). Nothing loads their outputs in A0.
    * - ``respin_data52672``
      - 1 BUF4
-     - on the data pin of ``irq_core``, 911 um from the status cluster's inverter that drives it
-       in B1; in A0 it carries the register's own next state.
+     - on the data pin of ``irq_core``, beside the status cluster's inverter that drives it in
+       B1, which stands 911 um from the register; in A0 it carries the register's own next
+       state.
 
 They take 52.6 um2 and count in the A0 netlist and in every A0 figure from the ECO stage on. The
 ECO stage's log (``build/layout/logs/eco.log``) lists each branch and the net it serves.

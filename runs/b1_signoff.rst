@@ -470,7 +470,9 @@ of a2c9de4 before the merge) and ran its whole sign-off from about 19:54 to 20:5
    SIGNOFF PASS czt_recon_b1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Setup was +0.752 ns (lane 0's loop candidates into its last-of-event register, which B1 rewires)
-and hold +0.054 ns. B1 uses 86 spare cells: 24 gates in each lane's copy of the pairing, since
+and hold +0.054 ns. The ECO stage of this A0 logged "respin: 108 nets tapped by B1, 68 drivers
+resized", ran nine branches of 1 mm or more to ``buf_2`` cells and put one ``buf_4`` on the
+interrupt register's data pin (doc/spare_cells.rst). B1 uses 86 spare cells: 24 gates in each lane's copy of the pairing, since
 this A0 has no inverted copy of a column pick, and 12 gates and 2 flops for the status
 (doc/spare_cells.rst). B1's own checks passed in the same ``make signoff``: the layer comparison
 (21 layers in 430 s; li1 holds 89 more shapes in B1, whose union is A0's), the scan shift and
