@@ -139,7 +139,13 @@ patches in eco/ that make applies to a copy.
   met4, and rounds of routing obstructions at the overflowing gcells did not clear it (53 to
   2,981 tracks, against 61 and 91 without). As a probe, the overflow falls to 1 or 2 tracks with every layer adjustment 0.10
   lower, the edge left being the corner of lane 1's hit buffer; the margins were not lowered
-  (run record, section "The router's stop, its margins and guided rerouting").
+  (run record, section "The router's stop, its margins and guided rerouting"). Setting the two
+  straps of each pair apart, so that they fall into different gcell edges, and giving lane 1
+  more of the band that it shares with lane 2 lowered the mean of three placement draws by about
+  a third, but no draw reached zero, and the last route of the flow's own draw got worse (28
+  tracks against 22). OpenROAD's global router left 180 and 189 tracks on the same placements as
+  the first and last routes (run record, section "Strap spacing, room for lane 1 and a second
+  router").
 - The clock tree misses its budgets of 3.5 ns of insertion and 0.4 ns of skew at ss: 4.295 to
   4.746 ns and 0.451 ns. The trunk from the north centre takes about 2.2 ns, three nets of 1 to
   1.7 mm at 0.7 ns a level (run record "Clock tree and SRAM read capture").
