@@ -133,8 +133,8 @@ patches in eco/ that make applies to a copy.
   overflow at lane 1's gap" lists the trials. Blocking the east column's pin-side channels and
   dropping the register file's zone (now in the flow) halved the overflow over six placement
   seeds (19 to 91 tracks against 19 to 238), but no seed reached zero. The router ends 10 to 26
-  rounds into its 50 while the count still falls, and the overflow left is at met1 and met2,
-  where the layer assignment puts one wire too many while met3 and met4 have room. Annealing
+  rounds into its 50 while the count still falls. Each edge left is over the capacity of both
+  layers of its direction, which the router's table splits mostly onto met1 and met2. Annealing
   after legalization, a higher effort, stricter capacity as a guide, long nets held to met3 and
   met4, and rounds of routing obstructions at the overflowing gcells did not clear it (53 to
   2,981 tracks, against 61 and 91 without). As a probe, the overflow falls to 1 or 2 tracks with every layer adjustment 0.10
