@@ -86,7 +86,7 @@ views, the B1 margins and B1's proof were made in that clone.
 | `make b1_signoff` | the whole sign-off of B1 (`signoff/czt_recon_b1.toml`), then the layer comparison with A0 through li1, the scan shift of the B1 netlist and B1's other own checks; `make signoff` runs it after A0 |
 | `make layer_compare b1_margins b1_spares` | the layer comparison alone, the worst slack of each endpoint group that B1 changes, and the spare cells used and left |
 
-CI runs `.ci/run`, which installs what the checks use and then calls `make ci`. On commit 6ec07d4 it passed in 1,751 s (29 minutes), and `.ci/run` in a fresh clone of d6a1666 with an empty HOME passed in 28 minutes. On the final layout, `.ci/run` in a fresh clone of 125050d with an empty HOME passed in 2,179 s (36 minutes), run at a lower priority beside whole sign-off 6. CI builds B1's layout and proves it equal to the patched RTL (`make b1_layout b1_equiv`), but leaves out the layer comparison, which runs in `make b1_signoff` and so in `make signoff`: in a fresh clone of d6a1666 the two GDS merges and the comparison took 7 minutes (the comparison 390 s), which would take CI past about 35 minutes. On b0d3a03 it had failed at the equivalence checker's refusal of its own certificate, which the runner now meets with a second proof (tools/README.rst).
+CI runs `.ci/run`, which installs what the checks use and then calls `make ci`. On commit 6ec07d4 it passed in 1,751 s (29 minutes), and `.ci/run` in a fresh clone of d6a1666 with an empty HOME passed in 28 minutes. On the final layout, `.ci/run` in a fresh clone of 125050d with an empty HOME passed in 2,179 s (36 minutes), run at a lower priority beside whole sign-off 6, and again in a fresh clone of a2f9fcf, alone, in 2,028 s (34 minutes), where it rebuilt the same `6_eco` DEF (sha256 22336996b68e) and B1 DEF (8efc04b56177). CI builds B1's layout and proves it equal to the patched RTL (`make b1_layout b1_equiv`), but leaves out the layer comparison, which runs in `make b1_signoff` and so in `make signoff`: in a fresh clone of d6a1666 the two GDS merges and the comparison took 7 minutes (the comparison 390 s), which would take CI past about 35 minutes. On b0d3a03 it had failed at the equivalence checker's refusal of its own certificate, which the runner now meets with a second proof (tools/README.rst).
 
 ## Tools
 
