@@ -142,8 +142,9 @@ patches in eco/ that make applies to a copy.
   (run record, section "The router's stop, its margins and guided rerouting"). Setting the two
   straps of each pair apart, so that they fall into different gcell edges, and giving lane 1
   more of the band that it shares with lane 2 lowered the mean of three placement draws by about
-  a third, but no draw reached zero, and the last route of the flow's own draw got worse (28
-  tracks against 22). OpenROAD's global router left 180 and 189 tracks on the same placements as
+  a third (the strap spacing took the mean of the last route from 68 to 39 tracks), but no draw
+  reached zero, and with the straps apart the last route of the flow's own draw got worse (28
+  tracks against 22), so the strap spacing stays a candidate and was not merged. OpenROAD's global router left 180 and 189 tracks on the same placements as
   the first and last routes (run record, section "Strap spacing, room for lane 1 and a second
   router").
 - The clock tree misses its budgets of 3.5 ns of insertion and 0.4 ns of skew at ss: 4.295 to
