@@ -146,7 +146,11 @@ patches in eco/ that make applies to a copy.
   reached zero, and with the straps apart the last route of the flow's own draw got worse (28
   tracks against 22), so the strap spacing stays a candidate and was not merged. OpenROAD's global router left 180 and 189 tracks on the same placements as
   the first and last routes (run record, section "Strap spacing, room for lane 1 and a second
-  router").
+  router"). Moving the boundary of lane 1's stripe 50 um north, which evens the fill of the lane
+  regions (about 40% for lanes 0 and 1, against 36% and 45%), alone or with a placement density
+  of 0.45 or with the straps on the gcell grid, gave means of 27 to 42 tracks over three draws
+  at the first route, and no draw reached zero at either route (run record, section "Lane stripes
+  evened, a lower density and straps on the gcell grid").
 - The clock tree misses its budgets of 3.5 ns of insertion and 0.4 ns of skew at ss: 4.295 to
   4.746 ns and 0.451 ns. The trunk from the north centre takes about 2.2 ns, three nets of 1 to
   1.7 mm at 0.7 ns a level (run record "Clock tree and SRAM read capture").
