@@ -148,8 +148,8 @@ patches in eco/ that make applies to a copy.
   the first and last routes (run record, section "Strap spacing, room for lane 1 and a second
   router"). Moving the boundary of lane 1's stripe 50 um north, which evens the fill of the lane
   regions (about 40% for lanes 0 and 1, against 36% and 45%), alone or with a placement density
-  of 0.45, with the straps on the gcell grid or with the clock-tree stage's repairs changed, gave
-  means of 18 to 42 tracks over three draws at the first route (23 at best at the last route,
+  of 0.45, with the straps on the gcell grid, with the clock-tree stage's repairs changed or with
+  lane 1's map moved east, gave means of 18 to 54 tracks over three draws at the first route (23 at best at the last route,
   against 68), and no draw reached zero at either route (run record, section "Lane stripes
   evened, a lower density and straps on the gcell grid").
 - The clock tree misses its budgets of 3.5 ns of insertion and 0.4 ns of skew at ss: 4.295 to
