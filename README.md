@@ -151,7 +151,13 @@ patches in eco/ that make applies to a copy.
   of 0.45, with the straps on the gcell grid, with the clock-tree stage's repairs changed or with
   lane 1's map moved east, gave means of 18 to 54 tracks over three draws at the first route (23 at best at the last route,
   against 68), and no draw reached zero at either route (run record, section "Lane stripes
-  evened, a lower density and straps on the gcell grid").
+  evened, a lower density and straps on the gcell grid"). The scan chains add 4.9% of all nets'
+  half-perimeter; ordering each chain by nearest neighbour cut its hops by 28% and left 28, 18 and
+  67 tracks at the first route, and rerouting only the nets of the overflowing gcells, held off
+  them by obstructions kept from round to round, grew the overflow to 568 tracks after ten rounds
+  (run record, section "Where the last route leaves its overflow, the scan chains' order and
+  incremental guided rerouting"). Nine of the 22 tracks of the last route lie at the south mouth
+  of lane 1's gap.
 - The clock tree misses its budgets of 3.5 ns of insertion and 0.4 ns of skew at ss: 4.295 to
   4.746 ns and 0.451 ns. The trunk from the north centre takes about 2.2 ns, three nets of 1 to
   1.7 mm at 0.7 ns a level (run record "Clock tree and SRAM read capture").
