@@ -127,37 +127,38 @@ patches in eco/ that make applies to a copy.
   route and 22 on 21 at the route of the repaired placement, all but four a single track over on
   one edge, mostly in lane 1: at the south-east corner of its hit buffer, at the strap pair west
   of its steering unit and in its ranking stage (46 and 53 on the layout of b2dccb6, 998 at
-  first). The router stops once no edge is short of raw tracks, and detailed routing ends with
-  no violation. The route stage stops on overflow unless the pending list names it, and it does
+  first). The router stops once no edge is short of raw tracks, and detailed routing ends with no
+  violation. The route stage stops on overflow unless the pending list names it, and it does
   (`global_route_overflow`), so release 1.0 cannot be declared. The run record "Global route
   overflow at lane 1's gap" lists the trials. Blocking the east column's pin-side channels and
-  dropping the register file's zone (now in the flow) halved the overflow over six placement
-  seeds (19 to 91 tracks against 19 to 238), but no seed reached zero. The router ends 10 to 26
-  rounds into its 50 while the count still falls. Each edge left is over the capacity of both
-  layers of its direction, which the router's table splits mostly onto met1 and met2. Annealing
-  after legalization, a higher effort, stricter capacity as a guide, long nets held to met3 and
-  met4, and rounds of routing obstructions at the overflowing gcells did not clear it (53 to
-  2,981 tracks, against 61 and 91 without). As a probe, the overflow falls to 1 or 2 tracks with every layer adjustment 0.10
-  lower, the edge left being the corner of lane 1's hit buffer; the margins were not lowered
-  (run record, section "The router's stop, its margins and guided rerouting"). Setting the two
-  straps of each pair apart, so that they fall into different gcell edges, and giving lane 1
-  more of the band that it shares with lane 2 lowered the mean of three placement draws by about
-  a third (the strap spacing took the mean of the last route from 68 to 39 tracks), but no draw
-  reached zero, and with the straps apart the last route of the flow's own draw got worse (28
-  tracks against 22), so the strap spacing stays a candidate and was not merged. OpenROAD's global router left 180 and 189 tracks on the same placements as
-  the first and last routes (run record, section "Strap spacing, room for lane 1 and a second
-  router"). Moving the boundary of lane 1's stripe 50 um north, which evens the fill of the lane
-  regions (about 40% for lanes 0 and 1, against 36% and 45%), alone or with a placement density
-  of 0.45, with the straps on the gcell grid, with the clock-tree stage's repairs changed or with
-  lane 1's map moved east, gave means of 18 to 54 tracks over three draws at the first route (23 at best at the last route,
-  against 68), and no draw reached zero at either route (run record, section "Lane stripes
-  evened, a lower density and straps on the gcell grid"). The scan chains add 4.9% of all nets'
+  dropping the register file's zone (now in the flow) halved the overflow over six placement seeds
+  (19 to 91 tracks against 19 to 238), but no seed reached zero. The router ends 10 to 26 rounds
+  into its 50 while the count still falls. Each edge left is over the capacity of both layers of
+  its direction, which the router's table splits mostly onto met1 and met2. Annealing after
+  legalization, a higher effort, stricter capacity as a guide, long nets held to met3 and met4,
+  and rounds of routing obstructions at the overflowing gcells did not clear it (53 to 2,981
+  tracks, against 61 and 91 without). As a probe, the overflow falls to 1 or 2 tracks with every
+  layer adjustment 0.10 lower, the edge left being the corner of lane 1's hit buffer; the margins
+  were not lowered (run record, section "The router's stop, its margins and guided rerouting").
+  Setting the two straps of each pair apart, so that they fall into different gcell edges, and
+  giving lane 1 more of the band that it shares with lane 2 lowered the mean of three placement
+  draws by about a third (the strap spacing took the mean of the last route from 68 to 39 tracks),
+  but no draw reached zero, and with the straps apart the last route of the flow's own draw got
+  worse (28 tracks against 22), so the strap spacing stays a candidate and was not merged.
+  OpenROAD's global router left 180 and 189 tracks on the same placements as the first and last
+  routes (run record, section "Strap spacing, room for lane 1 and a second router"). Moving the
+  boundary of lane 1's stripe 50 um north, which evens the fill of the lane regions (about 40% for
+  lanes 0 and 1, against 36% and 45%), alone or with a placement density of 0.45, with the straps
+  on the gcell grid, with the clock-tree stage's repairs changed or with lane 1's map moved east,
+  gave means of 18 to 54 tracks over three draws at the first route (23 at best at the last route,
+  against 68), and no draw reached zero at either route (run record, section "Lane stripes evened,
+  a lower density and straps on the gcell grid"). The scan chains add 4.9% of all nets'
   half-perimeter; ordering each chain by nearest neighbour cut its hops by 28% and left 28, 18 and
   67 tracks at the first route, and rerouting only the nets of the overflowing gcells, held off
   them by obstructions kept from round to round, grew the overflow to 568 tracks after ten rounds
-  (run record, section "Where the last route leaves its overflow, the scan chains' order and
-  incremental guided rerouting"). Nine of the 22 tracks of the last route lie at the south mouth
-  of lane 1's gap.
+  (run record, section "The last route's overflow, the scan chains, the gates' enables and
+  incremental rerouting"). Nine of the 22 tracks of the last route lie at the south mouth of lane
+  1's gap.
 - The clock tree misses its budgets of 3.5 ns of insertion and 0.4 ns of skew at ss: 4.295 to
   4.746 ns and 0.451 ns. The trunk from the north centre takes about 2.2 ns, three nets of 1 to
   1.7 mm at 0.7 ns a level (run record "Clock tree and SRAM read capture").
