@@ -403,7 +403,9 @@ exist yet is marked as not yet run.
      - minor
      - The met4 straps now run along the channels, one pair in each, and no
        strap crosses the logic bands below the macros' pin edges. A pair takes
-       about 6 of the 391 met2 tracks and 4 of the 195 met4 tracks of the
-       180 um gap. The met3 tracks that its via stacks take lie along the
-       channel, where few wires cross it.
+       about 6 of the 391 met2 tracks and 4 of the 290 met4 tracks of the
+       180 um gap. Where the pairs at x = 580.3 and 1180.4 um cross the lanes'
+       logic bands, the horizontal wires that cross them still lost met3 tracks
+       to the stacks and overflowed, so each strap there keeps the stack of
+       every other rail of its net (czt_recon plan, section Power grid).
      - Global route overflow, which is still pending (README, Open items)

@@ -588,16 +588,16 @@ share one band of 570 um between their rows.
      - Logic band
    * - 0
      - 1481.5 to 2216.8
-     - 1737.1 to 2153.6
-     - 1481.5 to 1737.1
+     - 1738.8 to 2155.3
+     - 1481.5 to 1738.8
    * - 1
      - 746.2 to 1481.5
-     - 1060.9 to 1477.4
-     - 746.2 to 1060.9
+     - 1062.6 to 1480.8
+     - 746.2 to 1062.6
    * - 2
      - 10.9 to 746.2
-     - 72.5 to 490.7
-     - 490.7 to 746.2
+     - 71.7 to 489.9
+     - 489.9 to 746.2
 
 The gain-and-offset macros and the hit buffers form two columns at the west,
 beside the intake. The FIFO macros stack at the east centre with a gap of
@@ -611,8 +611,13 @@ time window). With the map 60 um from the hit buffer, as first placed, these
 wires had only that channel, global routing found its north mouth 134% full,
 and the detailed routes detoured to three times their placed length, which
 left 39 slew misses at the slow corner. The gap on the east is the ground of
-the output stage and the correction unit of lane 1. Every macro's top edge
-lies 0.8 um above a multiple of 6.9 um.
+the output stage and the correction unit of lane 1. Every macro's edge that
+faces its logic band (the south edge in the rows of lanes 0 and 1 and of the
+upper FIFO macro, the north edge in the others) lies on a multiple of 6.9 um,
+a line of the global router's gcell grid. With the top edges on the grid
+instead, each pin edge split its gcell row, whose horizontal capacity was then
+that of the tracks beside the macro, and the last overflow of global routing
+lay along those rows (run record "Global route overflow at lane 1's gap").
 
 Global placement keeps each lane's cells inside a region of its stripe. The
 regions leave room for the shared units: a channel of 30 um between stripes
@@ -668,9 +673,20 @@ Every macro edge with pins in use, tied-off pins included, faces a channel of
 at least 60 um, so no macro lies against the core edge. The macro rows of
 lanes 0 and 2 keep 60 um from the north and south core edges, and the west and
 east columns 60 um from the west and east core edges. A horizontal channel of
-60 um holds 88 met3 tracks along its length, and a vertical one 130 met2 and
-65 met4 tracks. That is enough for the widest pin group of one edge (74 pins
+60 um holds 96 met3 tracks along its length, and a vertical one 130 met2 and
+96 met4 tracks. That is enough for the widest pin group of one edge (74 pins
 in use on the south edge of a 256x32) and the routes that pass it.
+
+The met3 and met4 tracks lie 0.62 um apart, not at the kit's 0.68 and 0.92 um.
+Those pitches let vias land side by side on neighbouring tracks, and on met4
+also the power grid's via4 to met5, which no signal uses, since signals stop at
+met4. A wire of least width (0.30 um) at least spacing from a via's landing
+(0.33 um) needs 0.615 um, so a wire passes a via on the next track, and the
+detailed router keeps two vias on neighbouring tracks apart, as it does on met1.
+The tracks add 10% to met3 and 48% to met4. Global routing had run short on the
+vertical gcell edges at the macros' corners and pin edges, where met2 and met4
+together carry the wires to the pins, and with these tracks no vertical edge
+was left over capacity (run record "Global route overflow at lane 1's gap").
 
 Macros are oriented so that the edge with the most pins in use faces the logic
 that uses them. Every gap of 130 um or less between two macros, or between a
@@ -762,7 +778,7 @@ the one through a row of SRAMs.
    * - met1 rails
      - 0.48 um
      - row pitch
-     - 4.03 mV
+     - 11.6 mV, fed at most 1463 um apart
 
 Each met4 strap joins the rails through a stack of vias on every row, and the
 stacks take met2 and met3 tracks from the signal routes. On a regular pitch
@@ -774,8 +790,19 @@ therefore runs in each channel between two macro columns and along each side
 of the core, at x = 40.2, 580.3, 1180.4, 2043.5 and 2846.7 um. The script
 finds the channels from the placed macros. These straps run the full height of
 the core, so every rail segment between two macros is joined, and the grid
-check confirms it. Each rail is fed from the pairs at both ends of its run, at
-most 863 um apart, and the drop estimates above take that span. Each SRAM's
+check confirms it.
+
+The pairs at x = 580.3 and 1180.4 um stand in the lanes' logic bands, where
+the lanes' data flows west to east past them, and a pair has a stack on every
+rail. Each stack's met3 landing takes one or two met3 tracks across the column,
+and the horizontal gcell edges along both columns were left over capacity by
+global routing. At these two pairs each strap therefore keeps the stack of
+every other rail of its net, the two pairs the opposite rails, wherever the rail
+also reaches a pair on each side. A rail segment that only this pair feeds, as
+in a channel between two macros, keeps all its stacks. Each rail is then fed
+from at least four of the five pairs, at most 1463 um apart, and the estimate
+for the rails takes that span: 11.6 mV, against 4.03 mV with every stack, and
+48.8 mV for the whole grid against the limit of 54 mV. Each SRAM's
 met4 supply ring joins the met5 straps that cross it. The strap width is
 recomputed with the current on every run, so it changes with the netlist, and
 the SRAM share of the current is an estimate.

@@ -102,6 +102,22 @@ initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 make_tracks
 
+# Lay the met3 and met4 tracks at the pitch of a wire beside a via
+# The kit's track plan spaces met3 at 0.68 um and met4 at 0.92 um, pitches at which vias may land on
+# neighbouring tracks side by side, and on met4 also the power grid's via4 to met5. Signals stop at
+# met4 and take on these layers only the vias to the layer below or above. A wire of least width
+# (0.30 um) at least spacing (0.30 um) from a via's landing of 0.33 um needs 0.615 um, so the tracks
+# lie 0.62 um apart, and where two vias would land side by side on neighbouring tracks the detailed
+# router keeps them apart, as it does on met1. Global routing had run short on met2 and met4 at the
+# macros' corners and pin edges (run record "Global route overflow at lane 1's gap").
+set tech [$db getTech]
+set upper_pitch 0.62
+foreach layer_name {met3 met4} {
+  odb::dbTrackGrid_destroy [$block findTrackGrid [$tech findLayer $layer_name]]
+  make_tracks $layer_name -x_offset [expr {$upper_pitch / 2}] -x_pitch $upper_pitch \
+    -y_offset [expr {$upper_pitch / 2}] -y_pitch $upper_pitch
+}
+
 # Swap every flop for its scan twin
 # A scan flop has two pins more than its twin, so each flop is made anew under its own name with
 # its nets, and its SCE pin joins the scan enable. The chains are stitched after global placement.
@@ -153,14 +169,17 @@ proc height_of {name} {
   return [ord::dbu_to_microns [[master_of $name] getHeight]]
 }
 
-# Snap a macro's top edge to 0.8 um above a multiple of 6.9 um
-proc snap_top {top direction} {
+# Snap a macro's pin edge to the gcell grid
+# Global routing counts its capacity on gcells of 6.9 um from the die's origin. A macro edge inside a
+# gcell row leaves that row only the tracks beside the macro, and along the edge that faces the
+# logic band those are the tracks that the wires to the pins run on. The edge that faces the band,
+# the south edge of a row that faces south and the north edge of one that faces north, therefore
+# lies on a grid line, moved up or down as the direction says. It returns the macro's top edge.
+proc snap_top {top direction height facing} {
   set step 6.9
-  set lift 0.8
-  if {$direction eq "down"} {
-    return [expr {$step * floor(($top - $lift) / $step) + $lift}]
-  }
-  return [expr {$step * ceil(($top - $lift) / $step) + $lift}]
+  set edge [expr {$facing eq "south" ? $top - $height : $top}]
+  set edge [expr {$step * ($direction eq "down" ? floor($edge / $step) : ceil($edge / $step))}]
+  return [expr {$facing eq "south" ? $edge + $height : $edge}]
 }
 
 # Count the pins in use on each edge of a macro's master
@@ -214,9 +233,9 @@ set output_gap 150.0
 set middle [expr {($core_top + $core_bottom) / 2}]
 set fifo_height [height_of [lindex $fifos 0]]
 set fifo_spans {}
-set top [snap_top [expr {$middle + $output_gap / 2 + $fifo_height}] up]
+set top [snap_top [expr {$middle + $output_gap / 2 + $fifo_height}] up $fifo_height south]
 dict set fifo_spans [lindex $fifos 0] [list [expr {$top - $fifo_height}] $top south]
-set top [snap_top [expr {$middle - $output_gap / 2}] down]
+set top [snap_top [expr {$middle - $output_gap / 2}] down $fifo_height north]
 dict set fifo_spans [lindex $fifos 1] [list [expr {$top - $fifo_height}] $top north]
 set fifo_bottom [expr {[lindex [dict get $fifo_spans [lindex $fifos 1]] 0] - $channel}]
 set fifo_top [expr {[lindex [dict get $fifo_spans [lindex $fifos 0]] 1] + $channel}]
@@ -230,13 +249,13 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     if {$macro_lane != $lane} { continue }
     set height [height_of $name]
     if {$lane == 0} {
-      set top [snap_top [expr {$core_top - $channel}] down]
+      set top [snap_top [expr {$core_top - $channel}] down $height south]
       set facing south
     } elseif {$lane == $lanes - 1} {
-      set top [snap_top [expr {$core_bottom + $channel + $height}] up]
+      set top [snap_top [expr {$core_bottom + $channel + $height}] up $height north]
       set facing north
     } else {
-      set top [snap_top $stripe_top down]
+      set top [snap_top $stripe_top down $height south]
       set facing south
     }
     dict set row_of $name [list [expr {$top - $height}] $top $facing]

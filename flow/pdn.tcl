@@ -144,6 +144,77 @@ define_pdn_grid -name sram -macro -cells [join $sram_masters |] -halo {2 2 2 2} 
 add_pdn_connect -grid sram -layers {met4 met5}
 pdngen
 
+# Thin the rail stacks of the strap pairs that stand in the lanes' logic bands
+# The lanes' data flows west to east past the pairs between the west macro columns and in lane 1's
+# gap. A pair has a stack on every rail, each stack's met3 landing takes one or two met3 tracks
+# across the column, and global routing ran over on the horizontal gcell edges along both columns.
+# At these two pairs each strap therefore keeps the stack of every other rail of its net, the two
+# pairs the opposite rails, so that each rail still meets four of the five pairs.
+set thinned_pairs [lrange $strap_centres 1 2]
+set thinned 0
+foreach centre $thinned_pairs parity {1 0} {
+  foreach net_name {VPWR VGND} {
+    # A stack stays where its rail meets no pair on one side, as in the channels between macros
+    set fed_both_sides {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "met1"} { continue }
+        set x0 [ord::dbu_to_microns [$box xMin]]
+        set x1 [ord::dbu_to_microns [$box xMax]]
+        if {$x0 >= $centre || $x1 <= $centre} { continue }
+        set west 0
+        set east 0
+        foreach other $strap_centres {
+          if {$other < $centre && $other > $x0} { incr west }
+          if {$other > $centre && $other < $x1} { incr east }
+        }
+        if {$west && $east} { lappend fed_both_sides [expr {([$box yMin] + [$box yMax]) / 2}] }
+      }
+    }
+    set stacks [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          if {[[[$box getBlockVia] getBottomLayer] getName] eq "met4"} { continue }
+        } elseif {[[$box getTechLayer] getName] ni {met2 met3}} {
+          continue
+        }
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {abs($x - $centre) > $met4_width + $met4_gap} { continue }
+        if {[expr {([$box yMin] + [$box yMax]) / 2}] ni $fed_both_sides} { continue }
+        dict lappend stacks [expr {([$box yMin] + [$box yMax]) / 2}] $box
+      }
+    }
+    # A net's rails lie on every other row boundary, so half the boundary's index tells its rails apart
+    dict for {y boxes} $stacks {
+      set boundary [expr {round(([ord::dbu_to_microns $y] - $core_bottom) / $row_height)}]
+      if {($boundary / 2) % 2 == $parity} {
+        foreach box $boxes {
+          odb::dbSBox_destroy $box
+        }
+        incr thinned
+      }
+    }
+  }
+}
+set fed_spans {}
+foreach parity {0 1} {
+  set fed {}
+  foreach centre $strap_centres {
+    set position [lsearch -exact $thinned_pairs $centre]
+    if {$position < 0 || $position % 2 != $parity} { lappend fed $centre }
+  }
+  foreach left [lrange $fed 0 end-1] right [lrange $fed 1 end] {
+    lappend fed_spans [expr {$right - $left}]
+  }
+}
+set rail_span [tcl::mathfunc::max {*}$fed_spans]
+set rail_drop [expr {$cell_density * $row_height * $rail_sheet / $rail_width * $rail_span * $rail_span / 8.0}]
+puts [format "pdn: %d rail stacks taken out at the pairs at x = %s um; rails fed at most %.1f um apart, estimated drop %.2f mV on the rails" \
+  $thinned [join [lmap centre $thinned_pairs {format %.1f $centre}] {, }] $rail_span [expr {1e3 * $rail_drop}]]
+puts [format "pdn: estimated drop %.1f mV in all, limit %.1f mV" \
+  [expr {1e3 * ($met5_drop_estimate + $met4_drop + $rail_drop)}] [expr {1e3 * $drop_limit}]]
+
 # Check that every supply shape is joined
 check_power_grid -net VPWR
 check_power_grid -net VGND
