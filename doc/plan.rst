@@ -861,7 +861,11 @@ tree, which needed 12 to 16 levels and about 5.5 ns at ss for 20,800 sinks.
    the same number of levels from the pin. The configuration gate's copies sit
    two levels higher still, over the entry gates.
 2. Ungated registers are grouped the same way, at most 16 within 120 um, under
-   a ``clkbuf_16`` leaf.
+   a ``clkbuf_16`` leaf. The registers of ``pclk``, which hang on its port
+   without a gate, are grouped at most 8 within 120 um, by the loop that also
+   builds the levels above them. That loop first held them to 8 without a span,
+   so that a leaf spanned up to 470 um and left 192 ps of clock slew at tt in
+   whole sign-off 7 (run record "Whole sign-off on the final layout").
 3. Each SRAM clock pin sits behind a ``clkbuf_2`` of its own, which is a load
    of the leaf level (see below).
 4. Above the leaves, groups of at most 8 within 400 um, and then of at most 8,

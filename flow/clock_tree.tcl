@@ -169,13 +169,16 @@ proc build_clock_tree {port prefix} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port] getNet]
   lassign [level_loads $net $prefix] level loads
+  # A clock whose registers hang on its port without a gate has its leaves built here, so the
+  # level's span holds here too: without it the leaves of pclk spanned up to 470 um, and one
+  # left 192 ps of clock slew at tt.
   while {1} {
     set counts {}
     foreach load $loads {
       dict incr counts [stripe_of [lindex $load 2]][expr {[lindex $load 1] < $::core_middle ? "west" : "east"}]
     }
     if {[tcl::mathfunc::max {*}[dict values $counts]] <= $::branch_fanout} { break }
-    set loads [buffer_level $loads $::branch_fanout 0 ${prefix}_level$level 1]
+    set loads [buffer_level $loads $::branch_fanout [lindex [level_limits $level] 1] ${prefix}_level$level 1]
     incr level
   }
   set halves [buffer_level $loads [llength $loads] 0 ${prefix}_half 1]
