@@ -10,7 +10,7 @@ lanes=$4
 cell_lib=$5
 macro_libs=$6
 out=$7
-threads=${THREADS:-8}
+threads=${EQUIV_THREADS:-${THREADS:-8}}
 wall_seconds=${EQUIV_WALL_SECONDS:-3600}
 tools=$(dirname "$0")
 
