@@ -332,8 +332,8 @@ exist yet is marked as not yet run.
        views that add a zero-delay arc at the rising edge (SR-2), so hold
        repair pads them, and the balancing leaves the macro pins out. The
        measured margin is the figure that decides.
-     - ``make sram_capture`` at ss, tt and ff on the final layout: +0.517,
-       +0.226 and +0.117 ns (whole sign-off 6). Not run on a layout with a macro pin left without
+     - ``make sram_capture`` at ss, tt and ff on the final layout: +0.514,
+       +0.225 and +0.117 ns (whole sign-off 8). Not run on a layout with a macro pin left without
        its ``clkbuf_2``.
    * - CR-2
      - Above the leaves, every ``clkbuf_16`` net of the plan's structure has an
@@ -344,8 +344,10 @@ exist yet is marked as not yet run.
        sets no clock-path slew limit. Nets above the leaves are held to the
        1.5 ns limit of the SDC. The plan now says so.
      - Sign-off's clock check (150 ps at the registers, every corner and mode;
-       140.6 ps at tt in whole sign-off 6, 147 ps in whole sign-offs 3 to 5)
-       and electrical check
+       104.4 ps at tt in whole sign-off 8, 140.6 ps in whole sign-off 6, 147 ps
+       in whole sign-offs 3 to 5; whole sign-off 7 failed it with 192.5 ps at a
+       ``pclk`` leaf that spanned 450 um, before those leaves were held to the
+       leaf span) and electrical check
    * - CR-3
      - The loop and correction budgets hold no line for the clock tree's
        on-chip variation and skew, so B1's retire gate may not fit in the
@@ -354,8 +356,9 @@ exist yet is marked as not yet run.
      - No change of budget. The B1 paths were timed on the final layout with
        the propagated tree and the derates.
      - ``make b1_margins``: every endpoint group that B1 changes has at least
-       +0.526 ns at ss on the final layout (eco/README.rst, section Results on
-       the final A0 database)
+       +0.302 ns at ss on the final layout of whole sign-off 8 (+0.526 ns on
+       that of whole sign-off 6; eco/README.rst, section Results on the final
+       A0 database)
    * - CR-4
      - With every flop a scan flop, a 0 shifting through a reset synchronizer's
        output would reset the domain mid-shift.
@@ -379,9 +382,9 @@ exist yet is marked as not yet run.
      - The flow pads only a child more than a tolerance faster (0.05 ns on
        estimates, 0.03 ns on extracted routes) and takes the size or delay
        cell that comes nearest its slowest sibling. The plan now says so.
-     - ``make clock_report``: 0.451 ns of skew at ss and 0.182 ns at ff in
-       whole sign-off 6 (0.475 and 0.176 ns in whole sign-off 4, 0.549 and
-       0.188 ns in whole sign-off 3)
+     - ``make clock_report``: 0.463 ns of skew at ss and 0.159 ns at ff in
+       whole sign-off 8 (0.451 and 0.182 ns in whole sign-off 6, 0.475 and
+       0.176 ns in whole sign-off 4, 0.549 and 0.188 ns in whole sign-off 3)
    * - CR-7
      - With the macro clock late, hold at the macro inputs is about +0.12 ns at
        ff less the skew, and padded nets may break the pins' 0.04 ns slew

@@ -8,14 +8,14 @@ clocks (``clk`` and ``pclk``) and a reset for each. Its function and registers a
 doc/interface.rst. You receive it as two steppings, A0 and B1, which have the same ports, pins and
 abstract.
 
-Every figure below comes from the final layout, built from the flow files of commit ``a2c9de4``
-(``build/layout``), and from B1 made on it (``build/b1/layout``). The timing views, the integration
-constraints and their comparison with flat timing are those of ``make views`` on these two layouts
-(run record "Hand-off views", section Views of the layout of a2c9de4). The clock arrivals measured
-inside the block come from the project's clock report (``flow/clock_report.tcl``) on the extracted
-parasitics of the final A0. Power, static drop and the scan shift come from whole sign-off 6, the
-run of ``make signoff`` in a clean clone of commit ``125050d``, which rebuilt the same layout and
-in which the sign-off command ended with SIGNOFF PASS for A0 and for B1.
+Every figure below comes from the final layout, built from the flow files of commit ``2cb2fd0``
+(``build/layout``), and from B1 made on it (``build/b1/layout``), in whole sign-off 8, the run of
+``make signoff`` in a clean clone of that commit, in which the sign-off command ended with SIGNOFF
+PASS for A0 and for B1. The timing views, the integration constraints and their comparison with
+flat timing are those of ``make views`` on these two layouts in the same clone (run record
+"Hand-off views", section Views of the layout of 2cb2fd0). The clock arrivals measured inside the
+block come from the project's clock report (``flow/clock_report.tcl``) on the extracted parasitics
+of the final A0. Power, static drop and the scan shift come from the same run.
 
 
 Views
@@ -47,7 +47,7 @@ written by ``make gds``) and ``VIEWS_B1_DIR`` (``build/b1/layout``, written by
 
 The models cover the ``func`` mode only. Each was timed under its integration constraints, 5%
 derates included, against flat timing of the routed block at eleven ports. For both steppings
-the model agrees within 6 ps at ss and 1 ps at ff, and is slightly tighter at the outputs.
+the model agrees within 5 ps at ss and 1 ps at ff, and is slightly tighter at the outputs.
 
 
 Ports
@@ -68,22 +68,22 @@ Coordinates are the pin centres in the block's own frame (um).
    * - west
      - 102
      - met3
-     - y 1686.7 to 1731.6
+     - y 1691.7 to 1732.6
      - ``hit_valid[0]``, ``hit_ready[0]``, ``hit_data[31:0]`` (lane 0)
    * -
      -
      -
-     - y 1010.8 to 1055.7
+     - y 1015.9 to 1056.8
      - the same ports of lane 1
    * -
      -
      -
-     - y 695.3 to 740.2
+     - y 699.7 to 740.6
      - the same ports of lane 2
    * - east
      - 66
      - met3
-     - y 1053.0 to 1183.5
+     - y 1053.1 to 1185.8
      - ``out_valid``, ``out_ready``, ``out_data[63:0]``
    * - north
      - 124
@@ -98,22 +98,22 @@ Coordinates are the pin centres in the block's own frame (um).
    * -
      -
      -
-     - x 1158.0 to 1170.0
+     - x 1160.8 to 1174.6
      - ``rst_n``, ``test_mode``, ``presetn``, among the APB ports
    * -
      -
      -
-     - x 1120.3 to 1208.7
+     - x 1120.3 to 1215.1
      - APB ports and ``irq``, with ``apb_paddr[1:0]`` at x 2102.0 and 2102.9
    * -
      -
      -
-     - x 1298.8
+     - x 1296.1
      - ``scan_en``
    * -
      -
      -
-     - x 1400.0 to 1499.4
+     - x 1402.8 to 1497.5
      - ``scan_out[15:0]``, on both sides of ``pclk`` and ``clk``
    * -
      -
@@ -183,21 +183,21 @@ arrival at the block's reference register, at that corner.
      - tt
      - ff
    * - ``clk``, registers and SRAM clock pins, from an ideal edge at the pin (model)
-     - 4.09 to 4.70
-     - 2.22 to 2.57
-     - 1.45 to 1.69
+     - 4.10 to 4.66
+     - 2.20 to 2.54
+     - 1.43 to 1.65
    * - ``clk``, reference register, early and late (integration constraints)
-     - 4.32 and 4.77
-     - 2.33 and 2.58
-     - 1.52 and 1.68
+     - 4.24 and 4.68
+     - 2.30 and 2.54
+     - 1.49 and 1.65
    * - ``pclk``, registers, from an ideal edge at the pin (model)
-     - 1.84 to 2.05
-     - 1.01 to 1.12
-     - 0.66 to 0.73
+     - 2.06 to 2.30
+     - 1.14 to 1.26
+     - 0.75 to 0.82
    * - ``pclk``, reference register, early and late (integration constraints)
-     - 1.97 and 2.18
-     - 1.08 and 1.19
-     - 0.71 and 0.78
+     - 2.18 and 2.41
+     - 1.20 and 1.33
+     - 0.79 and 0.87
 
 The model latencies are the clock tree paths of the Liberty models at zero input slew, without
 the port driver and without derates. The reference arrivals include the ``buf_4`` driver and the
@@ -211,20 +211,20 @@ the port driver and without derates. The reference arrivals include the ``buf_4`
      - ss
      - ff
    * - ``clk`` registers (20,813)
-     - 4.295 to 4.746, mean 4.544
-     - 1.505 to 1.687, mean 1.597
+     - 4.206 to 4.670, mean 4.462
+     - 1.465 to 1.623, mean 1.571
    * - ``clk`` SRAM clock pins (16)
-     - 4.249 to 4.854
-     - 1.499 to 1.743
+     - 4.307 to 4.776
+     - 1.513 to 1.688
    * - ``clk`` port registers (287), from the mean
-     - -0.173 to +0.127
-     - -0.058 to +0.077
+     - -0.236 to +0.129
+     - -0.085 to +0.041
    * - ``pclk`` registers (90)
-     - 1.959 to 2.170, mean 2.072
-     - 0.704 to 0.775, mean 0.745
+     - 2.152 to 2.390, mean 2.297
+     - 0.777 to 0.851, mean 0.827
    * - ``pclk`` port registers (83), from the mean
-     - -0.113 to +0.098
-     - -0.041 to +0.030
+     - -0.145 to +0.080
+     - -0.050 to +0.023
 
 Every port register lies within the window that the clock report holds it to (0.3 ns for
 ``clk``, 0.4 ns for ``pclk``). Note that the insertion delay of ``clk`` is large, nearly half the
@@ -247,11 +247,11 @@ register. The constraints of sign-off keep that credit. The loss is the same for
      - ss
      - ff
    * - ``clk`` (``hit_ready``, ``out_valid``, ``out_data``)
-     - 0.066
-     - 0.025
+     - 0.063
+     - 0.054 to 0.097
    * - ``pclk`` (``apb_prdata``, ``apb_pslverr``, ``irq``)
-     - 0.060 to 0.162
-     - 0.023 to 0.054
+     - 0.058 to 0.160
+     - 0.022 to 0.058
 
 The crossings between ``clk`` and ``pclk`` are inside the block, where the integration
 constraints bound them to 9.6 ns.
@@ -314,7 +314,7 @@ the chains shift. To return to ``func``:
 
 Both resets must be asserted before ``test_mode`` falls, so that no state loaded by scan starts an
 access. Capture (``test_mode`` 1, ``scan_en`` 0) is not a signed-off mode. The scan shift
-simulation of whole sign-off 6 shifted all 16 chains (20,903 flops) of the final A0 in this
+simulation of whole sign-off 8 shifted all 16 chains (20,903 flops) of the final A0 in this
 order. In ``func`` the scan ports carry no data and the integration constraints set them false.
 
 Every clock gate is open while ``scan_en`` is 1, so the SRAMs are clocked while their selects and
@@ -362,8 +362,8 @@ SRAM power
 
 The 11 SRAMs (six 256x32, five 512x32) take ``vccd1`` and ``vssd1`` from ``VPWR`` and ``VGND``
 through their met4 rings and the met5 straps that cross them, so the block needs no second supply.
-On the testbench's sustained workload at tt the block drew 123.1 mW in whole sign-off 6, of which
-81.1 mW was in the SRAMs and 29.2 mW in the clock network. This figure comes from the kit's
+On the testbench's sustained workload at tt the block drew 123.2 mW in whole sign-off 8, of which
+81.1 mW was in the SRAMs and 29.4 mW in the clock network. This figure comes from the kit's
 typical-only SRAM views plus the 6 mW for each macro that the specification sets, so it is an
 estimate.
 
@@ -371,10 +371,11 @@ IR drop
 -------
 
 The specification allows 3% of static drop on each rail, from the chip's supply to the cells, and
-the drops of the chip's grid and the block's add. In whole sign-off 6 the block's own grid dropped
-0.84% (15.2 mV) on ``VPWR``, at a clock buffer east of the status cluster (x 1635.8, y 644.6), and
-0.85% (15.2 mV) on ``VGND`` (x 1661.5, y 641.9) from its strap ends, with each SRAM at 6 mW. Your
-grid may therefore drop at most 2.15% (38.7 mV at 1.80 V) up to the block's strap ends.
+the drops of the chip's grid and the block's add. In whole sign-off 8 the block's own grid dropped
+1.14% (20.5 mV) on ``VPWR``, at a cell of the shared band (x 1458.4, y 644.6), and 1.24%
+(22.4 mV) on ``VGND`` at a buffer in the same row (x 1397.7, y 641.9), from its strap ends, with
+each SRAM at 6 mW. Your grid may therefore drop at most 1.76% (31.7 mV at 1.80 V) up to the
+block's strap ends.
 
 
 Abstract
@@ -398,16 +399,16 @@ B1 is a metal-only change of A0 (doc/interface.rst, section B1 stepping), made o
 For integration:
 
 * The ports, the pins and the abstract are the same, and the two abstracts are byte-identical.
-* B1 adds, removes, moves and resizes no cell. It reconnects 86 spare cells in metal. The layer
+* B1 adds, removes, moves and resizes no cell. It reconnects 87 spare cells in metal. The layer
   comparison of B1 with the final A0 found no difference through li1 (run record "B1 sign-off
-  configuration and margins", section Whole sign-off of B1 on 125050d).
+  configuration and margins", section Whole sign-off of B1 on 2cb2fd0).
 * The netlist differs in those connections and in the nets that the router moved. Use each
   stepping's own netlist, SPEF and models.
-* B1's clock arrivals lie within 7 ps of A0's at every corner in the integration constraints.
-  Its slack at the sample ports lies within 11 ps of A0's at ss (``apb_prdata[0]``).
-* B1's whole sign-off ended SIGNOFF PASS with +0.752 ns of setup and +0.054 ns of hold, against
-  +0.853 ns and +0.055 ns for A0, 123.1 mW and 0.85% of drop. In the flow's own timer every
-  endpoint group that B1 changes has at least +0.526 ns of setup at ss and +0.143 ns of hold at
+* B1's clock arrivals lie within 7.3 ps of A0's at every corner in the integration constraints.
+  Its slack at the sample ports lies within 6 ps of A0's at ss (``apb_prdata[0]``).
+* B1's whole sign-off ended SIGNOFF PASS with +0.428 ns of setup and +0.094 ns of hold, against
+  +0.428 ns and +0.096 ns for A0, 123.2 mW and 1.24% of drop. In the flow's own timer every
+  endpoint group that B1 changes has at least +0.302 ns of setup at ss and +0.176 ns of hold at
   ff.
 * B1 on the final A0 is proved equal to the RTL with the B1 changes, from the end of a reset of
   one tick of each clock (that run record, section Equivalence).

@@ -1054,8 +1054,10 @@ The block is one level, so it has the whole 3% of each rail. Sign-off feeds
 the grid at the strap ends on the die edges (``power.sources``), not over every
 strap, because the chip's grid can reach the block only there. The power
 includes the 6 mW added to each SRAM. By the estimate in section Power grid,
-met5 takes 60% of the limit and the rest of the grid under 1%. Whole sign-off
-6 measured 0.84% on ``VPWR`` and 0.85% on ``VGND`` (README, section Targets and
+met5 takes 60% of the limit and the rest of the grid 30%, most of it on the
+rails since every other rail stack was taken out at two strap pairs. Whole
+sign-off 8 measured 1.14% on ``VPWR`` and 1.24% on ``VGND``, against 0.84% and
+0.85% with every stack in whole sign-off 6 (README, section Targets and
 results).
 
 
@@ -1149,12 +1151,12 @@ of the changed logic, so for the pairing change it applies per lane.
      - 18 to 30 gates, no new flop
      - 3, one a lane
      - 54 to 90 gates
-     - 24 gates a lane, 72 in all (whole sign-off 6 of B1)
+     - 24 or 25 gates a lane, 73 in all (whole sign-off 8 of B1)
    * - hit-overflow status
      - 10 gates, 2 flops
      - one
      - 10 gates, 2 flops
-     - 12 gates, 2 flops (whole sign-off 6 of B1)
+     - 12 gates, 2 flops (whole sign-off 8 of B1)
 
 A lane's spare cluster holds 32 logic gates and 4 flops, so the pairing change
 fits it only if its gate types match the cluster's mix. The measured counts

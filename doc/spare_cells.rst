@@ -11,9 +11,9 @@ resizes them. The spare flops are not ``dont_touch``, because the clock tree bui
 sinks. They hang on a leaf of the clock that their neighbours use and are stitched into the scan
 chains like any other flop, so a metal change alters neither the tree nor the chains.
 
-The figures below come from the final A0 layout, whose flow files are those of commit ``a2c9de4``
-(folder ``build/layout`` of whole sign-off 6, a clean clone of ``125050d``, whose DEF is identical
-to that of the clean clone of ``a2c9de4``), and from B1 made on it (folder ``build/b1/layout``). ``make b1_spares`` prints them for any pair
+The figures below come from the final A0 layout, whose flow files are those of commit ``2cb2fd0``
+(folder ``build/layout`` of whole sign-off 8, a clean clone of that commit), and from B1 made on it
+(folder ``build/b1/layout``). ``make b1_spares`` prints them for any pair
 of A0 and B1 databases, and its logs for this pair are ``spares_6_eco.log`` and
 ``spares_7_b1.log`` in ``build/b1/layout/logs``.
 
@@ -35,47 +35,47 @@ read.
      - Area (um2)
    * - ``spare_lane0_rank``
      - 8 MUX2 (size 2), 8 NAND2, 4 AOI21, 4 NOR2, 4 INV, 4 diodes
-     - x 1714.0 to 1754.9, y 1893.1 to 1906.7
+     - x 1727.8 to 1768.2, y 1906.7 to 1923.0
      - 183.9
    * - ``spare_lane0_loop``
      - 4 scan flops with reset, 8 MUX2 (size 4), 4 MUX2, 8 AOI21, 6 NAND2, 6 NOR2, 4 INV,
        4 OAI21, 2 AND2, 2 OR2, 4 diodes
-     - x 1656.5 to 1713.0, y 1762.6 to 1792.5
+     - x 1675.8 to 1728.7, y 1776.2 to 1803.4
      - 449.2
    * - ``spare_lane1_rank``
      - as lane 0
-     - x 1344.1 to 1386.4, y 840.5 to 862.2
+     - x 1336.8 to 1387.8, y 840.5 to 856.8
      - 183.9
    * - ``spare_lane1_loop``
      - as lane 0
-     - x 1410.8 to 1469.2, y 859.5 to 886.7
+     - x 1418.6 to 1467.4, y 859.5 to 886.7
      - 449.2
    * - ``spare_lane2_rank``
      - as lane 0
-     - x 1787.1 to 1826.7, y 285.6 to 304.6
+     - x 1786.6 to 1833.1, y 277.4 to 293.8
      - 183.9
    * - ``spare_lane2_loop``
      - as lane 0
-     - x 1740.6 to 1791.2, y 408.0 to 437.9
+     - x 1750.8 to 1808.7, y 394.4 to 427.0
      - 449.2
    * - ``spare_status``
      - 4 scan flops with reset, 6 NAND2, 6 NOR2, 6 INV, 6 MUX2, 4 AOI21, 4 OAI21, 2 AND2,
        4 OR2, 4 diodes
-     - x 1260.4 to 1306.9, y 644.6 to 666.4
+     - x 1293.5 to 1352.9, y 641.9 to 661.0
      - 351.6
 
 The areas include each cluster's tie cell. All cells are of size 1 unless a size is given. The
 loop's multiplexers are of size 4 because each of them retires a column in B1 and drives seven
 gates of the commit loop within its one cycle (run record "B1 sign-off configuration and
-margins", section B1 on the final A0). Every shared flag of the loop lies within 45 um
-(Manhattan distance from the flag's origin to the mean of the cluster's cell origins) of the
-centre of its loop cluster.
+margins", section B1 on the final A0). Every shared flag of the loop lies within 52 um
+(Manhattan distance from the flag's origin to the mean of the cluster's cell origins, 44.1, 45.5
+and 51.5 um in lanes 1, 2 and 0) of the centre of its loop cluster.
 
 Area and utilization
 ====================
 
 The seven clusters take 2,250.9 um2. That is 0.18% of the standard-cell and tap area
-(1,283,686 um2) and 0.036% of the core (6,323,755 um2), so they add 0.04 points to the
+(1,266,801 um2) and 0.036% of the core (6,323,755 um2), so they add 0.04 points to the
 utilization of about 61% after the ECO stage. The size-4 multiplexers add 30 um2 to each loop
 cluster. The floorplan counts the clusters within the utilization from the start (doc/plan.rst,
 section Floorplan).
@@ -129,8 +129,8 @@ once, in the register file.
      - 24, 0
    * - pairing, lane 1
      - 6 MUX2 (size 2), 6 NAND2
-     - 6 MUX2 (size 4), 6 AOI21
-     - 24, 0
+     - 6 MUX2 (size 4), 1 MUX2, 6 AOI21
+     - 25, 0
    * - pairing, lane 2
      - 6 MUX2 (size 2), 6 NAND2
      - 6 MUX2 (size 4), 6 AOI21
@@ -140,23 +140,23 @@ once, in the register file.
      -
      - 12, 2
 
-Repair left no inverted copy of a column pick on this A0, so every lane takes 24 gates. On the A0
-layouts of commits ``9b103ce`` and ``b2dccb6`` it had left one in lane 0, which took one MUX2 more.
-No diode was used.
+On this A0, repair left an inverted copy of a column pick in lane 1, which takes one MUX2 more
+there for its inverted column retire (eco/README.rst), so lane 1 takes 25 gates and lanes 0 and 2
+take 24. On the A0 layouts of commits ``9b103ce`` and ``b2dccb6`` repair had left such a copy in
+lane 0, and on that of ``a2c9de4`` none. No diode was used.
 
 The specification allows each change 30 gates. The bound is read for each lane's copy of the
-pairing change, which takes 24 gates in each lane, 6 under the bound. Taken over all three
-lanes, the pairing change uses 72 gates, which is more than 30. The overflow status takes 12
-gates and 2 flops. The whole of B1 uses 86 spare cells: 84 gates and 2 flops.
+pairing change, which takes 24 or 25 gates in each lane, at least 5 under the bound. Taken over
+all three lanes, the pairing change uses 73 gates, which is more than 30. The overflow status
+takes 12 gates and 2 flops. The whole of B1 uses 87 spare cells: 85 gates and 2 flops.
 
 New flops
 ---------
 
 The two new flops of the overflow status are the first two spare flops of the status cluster.
-Both are clocked by the leaf net ``clock_core_level0_1960_net`` (buffer
-``clock_core_level0_1960``, a ``clkbuf_16``) of the ungated core clock. The leaf has 15 sinks,
-both of these flops and read-data bit 8 of the register file among them. Both flops sit on
-scan chain 5.
+They hang on two leaves of the ungated core clock, ``clock_core_level0_1922_net`` (14 sinks) and
+``clock_core_level0_1923_net`` (15 sinks, read-data bit 8 of the register file among them), each
+driven by a ``clkbuf_16`` of that name. Both flops sit on scan chain 5.
 
 .. list-table::
    :header-rows: 1
@@ -168,12 +168,12 @@ scan chain 5.
      - Scan chain, place
    * - ``spare_status_sdfrtp_1_0``
      - ``IRQ_STATUS[8]``
-     - ``clock_core_level0_1960_net``
-     - 5, flop 968 of 1,388
+     - ``clock_core_level0_1922_net``
+     - 5, flop 980 of 1,388
    * - ``spare_status_sdfrtp_1_1``
      - ``IRQ_MASK[8]``
-     - ``clock_core_level0_1960_net``
-     - 5, flop 971 of 1,388
+     - ``clock_core_level0_1923_net``
+     - 5, flop 984 of 1,388
 
 B1 connects their data and reset pins only. Their clock, scan input and scan enable stay as A0
 placed them. ``make b1_scan`` (folder ``build/b1/checks/scan``) shifts all 16 chains of the B1
@@ -185,9 +185,9 @@ Nets left unloaded
 
 Where B1 moves every load of an A0 net onto a B1 net, the A0 net keeps its driver and has no
 load left. The driving cells stay in place, because removing a cell would change the front-end
-layers. B1 leaves four such nets: ``_027122_``, ``_027132_``, ``_045876_`` and ``_052146_``
-(``build/b1/layout/b1_unloaded.txt``). Each is the output of an inverter (three of size 1, one of
-size 2) whose loads B1 moved to a spare gate.
+layers. B1 leaves five such nets: ``_027076_``, ``_027122_``, ``_027127_``, ``_027137_`` and
+``_045876_`` (``build/b1/layout/b1_unloaded.txt``). Each is the output of an inverter (two of size
+1, three of size 2) whose loads B1 moved to a spare gate.
 
 Left for a later change
 =======================
@@ -202,14 +202,17 @@ Left for a later change
    * - rank, each lane
      - 2 MUX2 (size 2), 2 NAND2, 4 AOI21, 4 NOR2, 4 INV, 4 diodes
      - 16, 0
-   * - loop, each lane
+   * - loop, lanes 0 and 2
      - 2 MUX2 (size 4), 4 MUX2, 2 AOI21, 6 NAND2, 6 NOR2, 4 INV, 4 OAI21, 2 AND2, 2 OR2,
        4 diodes
      - 32, 4
+   * - loop, lane 1
+     - as lanes 0 and 2, with 3 MUX2
+     - 31, 4
    * - status
      - 1 AOI21, 3 MUX2, 4 NAND2, 5 NOR2, 5 INV, 4 OAI21, 2 AND2, 2 OR2, 4 diodes
      - 26, 2
 
-A later change can therefore take 48 gates and 4 flops in each lane, and 26 gates and 2 flops
-beside the register file. Spare diodes are kept for antenna faults on the new wires, although
+A later change can therefore take 48 gates and 4 flops in lanes 0 and 2, 47 gates and 4 flops in
+lane 1, and 26 gates and 2 flops beside the register file. Spare diodes are kept for antenna faults on the new wires, although
 the router has so far mended every such fault with metal.

@@ -148,8 +148,8 @@ Gate counts
 
 The specification's bound of 30 gates is read for each copy of the changed
 logic, so the pairing change is counted per lane. The counts below are those
-of the change on the routed A0 database of the flow files of commit ``a2c9de4``,
-which whole sign-off 6 rebuilt from ``125050d`` (``make b1_layout``, folder
+of the change on the routed A0 database of the flow files of commit ``2cb2fd0``,
+which whole sign-off 8 built (``make b1_layout``, folder
 ``build/b1/layout``), built from spare cells alone,
 with every other cell left as it is and only pins reconnected.
 
@@ -163,10 +163,11 @@ with every other cell left as it is and only pins reconnected.
      - Copies
      - Total
    * - charge-sharing pairing
-     - 24 gates: 6 MUX2 of size 2, 6 MUX2 of size 4, 6 AOI21, 6 NAND2
+     - 24 gates: 6 MUX2 of size 2, 6 MUX2 of size 4, 6 AOI21, 6 NAND2; 25 in
+       lane 1, with one MUX2 more
      - 0
      - 3 (one a lane)
-     - 72 gates, no flop
+     - 73 gates, no flop
    * - hit-overflow status
      - 12 gates: 3 AOI21, 3 MUX2, 2 OR2, 2 NAND2, 1 NOR2, 1 INV
      - 2
@@ -180,7 +181,8 @@ of the flag register). The last-of-event flag needs no gate of its own, since it
 column-retire net. Where repair has left an inverted copy of a column pick
 that also feeds other logic, that copy gets an inverted column retire of its
 own, one more MUX2. The databases of commits ``9b103ce`` and ``b2dccb6`` had
-one such copy in lane 0, and those of ``55474a0`` and ``a2c9de4`` none.
+one such copy in lane 0, those of ``55474a0`` and ``a2c9de4`` none, and that of
+``2cb2fd0`` one in lane 1.
 The overflow status takes two OR2 for the set, an AOI21
 and a MUX2 for the status register, a MUX2 for the mask register, an AOI21
 and an INV for the interrupt, and an AOI21 and two NAND2 for read-data bit 8.
@@ -342,14 +344,13 @@ is in the run record "B1 sign-off configuration and margins".
 Results on the final A0 database
 ================================
 
-Both changes were made on the A0 database of the flow files of commit ``a2c9de4``
-(folder ``build/layout`` of the clean clone of ``a2c9de4``, the same ``6_eco`` DEF
-as whole sign-off 6 of ``125050d``) from 86 spare cells, with no cell added,
-removed, moved or resized (folder ``build/b1/layout``). The figures below come
-from the flow's own extraction and timer, one corner a session
-(``make b1_margins`` on both databases, in that clone), and from the B1 checks of
-that ``make signoff`` (run record "B1 sign-off configuration and margins",
-section Whole sign-off of B1 on 125050d).
+Both changes were made on the A0 database of the flow files of commit ``2cb2fd0``
+(folder ``build/layout`` of the clean clone of whole sign-off 8) from 87 spare
+cells, with no cell added, removed, moved or resized (folder ``build/b1/layout``).
+The figures below come from the flow's own extraction and timer, one corner a
+session (``make b1_margins`` on both databases, in that clone), and from the B1
+checks of that ``make signoff`` (run record "B1 sign-off configuration and
+margins", section Whole sign-off of B1 on 2cb2fd0).
 
 .. list-table::
    :header-rows: 1
@@ -359,20 +360,20 @@ section Whole sign-off of B1 on 125050d).
      - A0
      - B1
    * - Setup WNS at ss, max rules (ns)
-     - +0.599
-     - +0.526
+     - +0.261
+     - +0.261
    * - Worst setup of the groups that B1 changes, ss (ns)
-     - +0.599
-     - +0.526
+     - +0.299
+     - +0.302
    * - Hold WNS at ff, min rules (ns)
-     - +0.005
-     - +0.005
+     - +0.096
+     - +0.095
    * - Worst hold of the groups that B1 changes, ff (ns)
-     - +0.143
-     - +0.143
+     - +0.177
+     - +0.176
    * - Spare cells used
      - 0
-     - 86 (84 gates, 2 flops)
+     - 87 (85 gates, 2 flops)
    * - Scan shift of all 16 chains
      - pass
      - pass
@@ -386,9 +387,9 @@ section Whole sign-off of B1 on 125050d).
      - SIGNOFF PASS
      - SIGNOFF PASS
 
-Of the paths that B1 changes, the tightest at ss run from lane 0's loop
-candidates into its last-of-event register (+0.526 ns in the flow's timer,
-+0.752 ns in B1's sign-off), which is also B1's worst path. In A0 the worst
-group is lane 0's valid pairs (+0.599 ns), which B1 leaves as it is. The
-hold WNS of +0.005 ns in the flow's timer lies outside these groups; sign-off
-reads +0.055 ns for A0 and +0.054 ns for B1.
+Of the paths that B1 changes, the tightest at ss end at lane 1's valid pairs
+(+0.302 ns in the flow's timer, +0.299 ns in A0, where B1 leaves them nearly as
+they are). The worst setup of both databases, +0.261 ns in the flow's timer,
+lies outside these groups (lane 1's intake, +0.428 ns in A0's sign-off). The
+hold WNS of +0.096 and +0.095 ns in the flow's timer lies outside these groups
+too; sign-off reads +0.096 ns for A0 and +0.094 ns for B1.

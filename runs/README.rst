@@ -41,6 +41,10 @@ channels, no zone     a2c9de4  3      eco           +0.853 SO  0 SO  +0.055 SO  
 channels, B1          a2c9de4  3      eco, B1       +0.752 SO  0 SO  +0.054 SO  22        0 SO      3,850,654   Global route overflow at lane 1's gap
 whole sign-off 6      125050d  3      eco           +0.853 SO  0 SO  +0.055 SO  22        0 SO      3,850,654   Whole sign-off on the final layout
 whole sign-off 6, B1  125050d  3      eco, B1       +0.752 SO  0 SO  +0.054 SO  22        0 SO      3,850,654   Whole sign-off on the final layout
+tracks, pin edges     89bb751  3      eco           +0.339     0     +0.017     3         0         3,833,620   Global route overflow at lane 1's gap
+whole sign-off 7      89bb751  3      eco           n/a        n/a   n/a        3         not run   3,833,620   Whole sign-off on the final layout
+whole sign-off 8      2cb2fd0  3      eco           +0.428 SO  0 SO  +0.096 SO  3         0 SO      3,833,769   Whole sign-off on the final layout
+whole sign-off 8, B1  2cb2fd0  3      eco, B1       +0.428 SO  0 SO  +0.094 SO  3         0 SO      3,833,769   Whole sign-off on the final layout
 ====================  =======  =====  ============  =========  ====  =========  ========  ========  ==========  ====================================================
 
 The trial routing and the three-lane trial ran on working trees over the commits named, which
@@ -71,3 +75,9 @@ rebuilt byte-identical A0 and B1 DEFs from 125050d and repeated every figure. Th
 b2dccb6 to f4292a3 give the overflow of the first global route (46 tracks; the route of the
 repaired placement, which detailed routing started from, left 53), and the rows from a2c9de4 on
 give that of the route that detailed routing started from (22 tracks; the first left 61).
+The row "tracks, pin edges" is the scratch run ``cand_t8``, the flow files of 89bb751 at 8 threads
+on the synthesized netlist of whole sign-off 6, timed by the flow's own extraction and timer after
+the ECO stage. Whole sign-off 7 rebuilt the same routes from 89bb751 and failed A0 on the clock
+slew at tt; it was stopped while its design-rule check ran, so it recorded no slack figures (its
+slack check passed) and no DRC count. Whole sign-off 8 read the layout of 2cb2fd0, whose first
+global route left 3 tracks and the route that detailed routing started from 3.

@@ -483,6 +483,35 @@ a2c9de4, ``make b1_margins`` put every endpoint group that B1 changes at +0.526 
 and +0.143 ns or more at ff in the flow's timer, and ``make b1_equiv`` proved that B1 equal to the
 patched RTL (EQUIVALENT).
 
+Whole sign-off of B1 on 2cb2fd0
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``2cb2fd0`` built B1 on the final A0
+(``7_b1`` DEF sha256 ``e4ab0664b2f6``, the same as in the CI run of 9a08b37) and ran its whole
+sign-off from about 06:58 to 08:03 (run record "Whole sign-off on the final layout", section
+Eighth run)::
+
+   PASS  slack        45 of 45 items passed, 665 s
+   PASS  frozen       6 of 6 items passed, 887 s
+   PASS  drc          3 of 3 items passed, 3816 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS czt_recon_b1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup was +0.428 ns, on the same path as A0 (lane 1's gain multiply), and hold +0.094 ns. B1
+uses 87 spare cells: 24 gates in the pairing's copies of lanes 0 and 2, 25 in lane 1, where
+repair left an inverted copy of a column pick, and 12 gates and 2 flops for the status
+(doc/spare_cells.rst). B1's own checks passed in the same ``make signoff``: the layer comparison
+(21 layers in 443 s; li1 holds 88 more shapes in B1, whose union is A0's), the scan shift and
+four-state check of the B1 netlist, the SRAM read capture on B1's own extraction (+0.514, +0.225
+and +0.117 ns), the clock report (4.212 to 4.678 ns at ss, skew 0.466 ns; 1.466 to 1.626 ns at
+ff) and the spare-cell report (5 nets left with a driver and no load). In the same clone, after
+A0's sign-off, ``make b1_margins`` put every endpoint group that B1 changes at +0.302 ns or more
+at ss (lane 1's valid pairs, +0.299 ns in A0) and +0.176 ns or more at ff in the flow's timer, and
+the CI run of 9a08b37 proved that B1 equal to the patched RTL (EQUIVALENT, ``make b1_equiv`` at 4
+threads). The groups meet the issue's +0.10 ns at ss with 0.20 ns to spare; they are tighter than
+on the layout of whole sign-off 6 (+0.526 ns), because lane 1's valid pairs, which B1's validity
+gates feed, are A0's own tightest group on this layout.
+
 Not checked
 -----------
 

@@ -163,6 +163,20 @@ the shared clock path's credit, 0.066 ns for the ``clk`` outputs and 0.060 to 0.
 byte-identical. B1's resolved port delays lie within 6.6 ps of A0's at ss, 3.2 ps at tt and 3.7 ps
 at ff, and its flat setup slack at the sample ports within 11 ps of A0's at ss.
 
+Views of the layout of 2cb2fd0
+------------------------------
+
+``make views`` ran in the clean clone of whole sign-off 8 (``2cb2fd0``) on its final A0 and on B1
+made on it, after that clone's sign-off of A0 and while B1's sign-off ran (``build/handoff``, 4
+threads, about 4 minutes for both). The largest difference of the model from flat timing over the
+eleven ports was -0.005 ns at ss (setup, ``hit_ready[1]``, ``out_valid`` and ``out_data[7]``) and
+-0.002 ns for hold (``out_data[7]``), and 0.001 ns at ff, for A0 and for B1. The integration
+constraints are tighter than sign-off at the outputs by the shared clock path's credit, 0.063 ns
+for the ``clk`` outputs and 0.058 to 0.160 ns for the ``pclk`` outputs at ss (``apb_pslverr`` the
+most), 0.054 to 0.097 ns and 0.022 to 0.058 ns at ff. The two abstracts are byte-identical. B1's
+resolved port delays lie within 7.3 ps of A0's at ss, 3.5 ps at tt and 1.9 ps at ff, and its flat
+setup slack at the sample ports within 6 ps of A0's at ss (``apb_prdata[0]``).
+
 What was not checked
 --------------------
 

@@ -448,3 +448,123 @@ Not checked in the sixth run
   release run.
 - The hand-off views, the B1 margins and B1's proof were made in the fresh clone of a2c9de4 on
   byte-identical A0 and B1 DEFs, not in this clone.
+
+Seventh run, commit 89bb751
+---------------------------
+
+The seventh run read the layout with the met3 and met4 tracks at 0.62 um, every other rail stack
+at the two strap pairs in the lanes' bands and the pin edges on the gcell grid (run record "Global
+route overflow at lane 1's gap", section Tracks at the rules' pitch, thinned rail stacks and pin
+edges on the gcell grid). ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 89bb751
+with an empty build folder and HOME in an untracked folder of the clone, from 04:55. A first start
+at 04:39 in a clone outside the project's parent folder was stopped after fifteen minutes, since the
+lock check found no locked limits to compare there and counted as not applicable. The route stage
+logged no overflow at the first global route and 3 tracks on 3 gcells at the full route of the
+repaired placement. A0's sign-off failed on one check::
+
+   FAIL  clocks       14 of 16 items passed, 1003 s
+           fail slew/func/tt_025C_1v80: 192.54 ps (at most 150), u_bridge.request_wdata[6]$_DFFE_PP_/CLK; 7 of 20903 pins over
+           fail slew/shift/tt_025C_1v80: 192.54 ps (at most 150), u_bridge.request_wdata[6]$_DFFE_PP_/CLK; 7 of 20903 pins over
+
+The seven pins are the clock pins of one ``pclk`` leaf, whose seven registers of the APB bridge
+lay about 400 by 450 um apart under one ``clkbuf_16``, with 1,019 um of wire. The tree builder
+had built the leaves of ``pclk``, which has no clock gate, in the loop that builds the levels above
+the leaves, with the branches' fanout of 8 and no span, and nine of its leaves spanned more than the
+leaf span of 120 um, up to 470 um as built. The earlier layouts had passed this check with 140.6
+to 147 ps. Every other check that had ended passed, LVS among them (slack 45 of 45, electrical 19
+of 19, drop and power), and the run was stopped by hand at 06:00 while the design-rule check was
+still running, since A0 had failed already; B1's sign-off, the project's checks after A0's and the
+proof did not run. Commit 2cb2fd0 holds the leaves of such a clock to the leaf span (czt_recon
+plan, section Clock structure), which changes the ``pclk`` tree and the routes after it.
+
+Eighth run, commit 2cb2fd0
+--------------------------
+
+The eighth run signs off the layout of the seventh with the leaves of ``pclk`` held to their
+span. ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 2cb2fd0 with an empty build
+folder and HOME in an untracked folder of the clone, from 05:43. Synthesis and the layout took
+five minutes, and the rebuilt ``6_eco`` DEF (sha256 ``0fcd93bc7e69``) and B1's ``7_b1`` DEF
+(``e4ab0664b2f6``) are byte-identical to those of the CI run of 9a08b37, which changes only the
+tool layer's thread count for the proofs. The route stage logged::
+
+   route: global routing leaves 3 tracks of overflow in 3 gcells
+   route: global routing of the repaired placement leaves 3 tracks of overflow in 2 gcells
+
+A0's sign-off ended SIGNOFF PASS at 06:53::
+
+   PASS  slack        45 of 45 items passed, 587 s
+   PASS  clocks       16 of 16 items passed, 946 s
+   PASS  lvs          11 of 11 items passed, 2110 s
+   PASS  drc          3 of 3 items passed, 3811 s
+   SIGNOFF PASS czt_recon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its own checks passed on the same database: the floorplan check (58.0% at the start, 58.5% as
+placed), the scan shift (16 chains, 20,903 flops), the four-state check, the 12 random-start runs
+("12 passed, 0 failed", twice), the SRAM read capture and the clock report::
+
+   sram capture: PASS, corner slow, ... worst margin +0.514 ns
+   sram capture: PASS, corner typical, ... worst margin +0.225 ns
+   sram capture: PASS, corner fast, ... worst margin +0.117 ns
+   clock report: clk registers 20813, insertion delay 4.206 to 4.670 ns, mean 4.462 ns, skew 0.463 ns
+   clock report: clk port registers 287, -0.236 to +0.129 ns from the mean, ... within the 0.300 ns window
+   clock report: clk registers 20813, insertion delay 1.465 to 1.623 ns, mean 1.571 ns, skew 0.159 ns
+
+=========================================  ==========================  ==========================
+Figure                                     Whole sign-off 6,           Whole sign-off 8,
+                                           125050d                     2cb2fd0
+=========================================  ==========================  ==========================
+global route overflow, first route         61 tracks, 58 edges         3 tracks, 3 edges
+overflow, last route before detail         22 tracks, 21 edges         3 tracks, 2 edges
+``clk`` insertion at ss (clock report)     4.295 to 4.746 ns           4.206 to 4.670 ns
+skew at ss / ff                            0.451 / 0.182 ns            0.463 / 0.159 ns
+SRAM read capture, ss / tt / ff            +0.517 / +0.226 / +0.117    +0.514 / +0.225 / +0.117
+worst setup / hold (sign-off)              +0.853 / +0.055 ns          +0.428 / +0.096 ns
+cell area (sign-off)                       1,220,893 um2               1,203,880 um2
+utilization after the ECO stage            60.9%                       60.6%
+static drop, VPWR / VGND                   0.84% / 0.85%               1.14% / 1.24%
+power on the workload, tt                  123.1 mW (29.2 clock)       123.2 mW (29.4 clock)
+clock slew at tt                           140.6 ps                    104.4 ps
+=========================================  ==========================  ==========================
+
+Setup lost 0.43 ns: the worst path is now lane 1's intake, from ``gain_energy[2]`` into
+``product_low[15]`` (the gain multiply), where it had been inside lane 0's ranking stage. The drop
+rose by 0.3 to 0.4 points with every other rail stack taken out at the two strap pairs in the
+lanes' bands, as the grid script's estimate foretold (11.6 mV on the rails, against 4.03); the
+worst cell is a buffer at x 1397.7, y 641.9 on ``VGND`` and a cell at x 1458.4, y 644.6 on
+``VPWR``, in the row of the shared band where the earlier worst points also lay. The clock slew
+fell from 140.6 to 104.4 ps with ``pclk``'s leaves within 120 um.
+
+B1's sign-off ended SIGNOFF PASS at 08:03 (run record "B1 sign-off configuration and margins",
+section Whole sign-off of B1 on 2cb2fd0)::
+
+   PASS  frozen       6 of 6 items passed, 887 s
+   PASS  drc          3 of 3 items passed, 3816 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS czt_recon_b1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+B1's own checks followed and passed: the layer comparison ("PASS, no difference on any layer
+through li1", 21 layers in 443 s), the scan shift and four-state check of the B1 netlist, B1's
+SRAM read capture (+0.514, +0.225 and +0.117 ns), its clock report (4.212 to 4.678 ns at ss, skew
+0.466 ns) and the spare-cell report (5 nets left with a driver and no load).
+
+Last, the proof of the final A0 netlist against the RTL ran at 8 threads, as the tool layer of
+2cb2fd0 set it. The equivalence checker refused the prover's certificate at 08:18 and, at the
+runner's second proof, again at 08:30, so the step ended with exit 2 and the ``make signoff``
+with a failing exit (tools/README.rst). The same netlist (sha256 ``93ad92aec9e8``) had been proved
+EQUIVALENT at 4 threads in the CI run of 9a08b37 at 06:43, and B1's (``71d0f3090168``) at 06:48;
+9a08b37's tool layer runs every proof at 4 threads. ``make equiv THREADS=4`` then ran in the same
+clone on the same build and proved the netlist EQUIVALENT at 08:37, at the first try.
+
+The record in ``runs/signoff.csv`` took the new figures of both revisions.
+
+Not checked in the eighth run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The command's notes are as in the third run; the register-level proof now leaves 394 of
+  62,063 compare points to random cycles (389 in the sixth run).
+- Global routing still leaves overflow, which stands in the pending list, so the run was not a
+  release run.
+- The ``make signoff`` did not end with exit 0, because of the proof's refused certificates at 8
+  threads; the proof at 4 threads was run afterwards, by hand, in the same clone, and in CI.
+- The hand-off views, the B1 margins and the spare-cell report were made in this clone by hand
+  after A0's sign-off, while B1's ran, not by the ``make signoff``.

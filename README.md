@@ -10,61 +10,68 @@ three lanes, the lane count whose synthesized size comes nearest the planned 90,
 
 ![Routed layout of czt_recon](runs/czt_recon.png)
 
-**A0 and B1 are signed off.** The whole sign-off of commit 125050d (whole sign-off 6), started
-from a clean clone by `make signoff SIGNOFF_FLAGS=--record`, read the routed A0 database after the
-ECO stage in both modes at three corners and ended SIGNOFF PASS with 29 checks passed, and B1,
-made from A0's spare cells on that database in the same `make signoff`, ended SIGNOFF PASS with
-30 checks passed, among them the frozen check against A0. Every project check of both passed, and
-the `make signoff` ended with exit 0 (run record "Whole sign-off on the final layout"). Release
-1.0 is not declared: the global route still leaves overflow, which stands in the pending list, and
-a release run allows nothing open.
+**A0 and B1 are signed off.** The whole sign-off of commit 2cb2fd0 (whole sign-off 8), started from
+a clean clone by `make signoff SIGNOFF_FLAGS=--record`, read the routed A0 database after the ECO
+stage in both modes at three corners and ended SIGNOFF PASS with 29 checks passed, and B1, made from
+A0's spare cells on that database in the same `make signoff`, ended SIGNOFF PASS with 30 checks
+passed, among them the frozen check against A0. Every project check of both passed but the last, the
+proof of the final netlist against the RTL: at the 8 threads of that commit's tool layer the
+equivalence checker refused both of its certificates (tools/README.rst), so the `make signoff` ended
+with exit 2. The same netlists of A0 and B1 were proved EQUIVALENT at 4 threads in the CI run of
+9a08b37, whose tool layer runs every proof at 4 threads, and A0's again by `make equiv THREADS=4` in
+the same clone, after the `make signoff` (run record "Whole sign-off on the final layout"). Release
+1.0 is not declared: the global route still leaves overflow, which stands in the pending list, and a
+release run allows nothing open.
 
 ## Targets and results
 
 Each figure names the run and commit that made it (runs/README.rst lists the runs). Figures
-through an SRAM rest on the kit's typical-only abstract views and are estimates. Whole sign-off 6
-read the layout that a clean clone of 125050d built. Its flow files are those of a2c9de4, the
-layout with the east column's pin-side channels blocked and no register zone (merged as d9f4202),
-which replaced the layout of b2dccb6 (whole sign-off 5, f4292a3). A clean clone of a2c9de4 gave
-the same `6_eco` DEF (sha256 22336996b68e) and B1 DEF (8efc04b56177) and the same figures; the hand-off
-views, the B1 margins and B1's proof were made in that clone.
+through an SRAM rest on the kit's typical-only abstract views and are estimates. Whole sign-off 8
+read the layout that a clean clone of 2cb2fd0 built: the met3 and met4 tracks at 0.62 um, every
+other rail stack at the two strap pairs in the lanes' bands and each macro's pin edge on the gcell
+grid (89bb751), and the leaves of `pclk` held to their span (2cb2fd0). It replaced the layout of
+whole sign-off 6 (125050d). Whole sign-off 7 read the layout of 89bb751 and failed A0 on the clock
+slew at tt (192.5 ps at one `pclk` leaf), which 2cb2fd0 mends. CI in a fresh clone of 9a08b37
+rebuilt the same `6_eco` DEF (sha256 0fcd93bc7e69) and B1 DEF (e4ab0664b2f6). The hand-off views,
+the B1 margins and the spare-cell report were made in the clone of whole sign-off 8 after its
+sign-off of A0.
 
 ### A0
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 104 MHz (9.615 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns uncertainty | +0.853 ns worst setup slack, both modes, in lane 0's ranking stage (+0.601 ns on the layout of b2dccb6) | whole sign-off 6, 125050d |
-| Hold | at the fast corner too, 50 ps uncertainty | +0.055 ns worst hold slack, every corner and mode | whole sign-off 6, 125050d |
-| APB clock | 50 MHz, asynchronous to the core clock | 20 ns; crossings bounded by 9.6 ns maximum delays; crossing check passes | whole sign-off 6, 125050d |
-| Modes | `func`, and `shift` at 25 MHz | both timed at three corners, 45 of 45 slack items | whole sign-off 6, 125050d |
-| Hit inputs, interaction output, APB | 3.8, 4.8 and 9 ns budgets on the west, east and north edges | the sdc and slack checks pass; 102 pins west, 66 east, 124 north | whole sign-off 6, 125050d |
-| Outline | fixed at RTL freeze: die 2886.96 x 2227.68 um (6,431,223 um2), 58% starting utilization | goal on `die_area_um2` passes; 58.0% at the start, 58.5% placed, 60.9% after the ECO stage (3,850,654 um2 of cells and macros) | whole sign-off 6, 125050d |
-| Layers | signals met1 to met4, power met4 and met5 | no signal above met4, no strap above met5 | whole sign-off 6, 125050d |
-| Global route | no overflow before detailed routing | 61 tracks on 58 gcell edges at the first global route, 22 on 21 at the route of the repaired placement (46 and 53 on the layout of b2dccb6, 998 at first); all but four a single track on one edge; pending | whole sign-off 6, 125050d (route stage) |
-| Static IR drop | 3% per rail, each SRAM at 6 mW | 0.84% (15.2 mV) on VPWR, 0.85% (15.2 mV) on VGND, with met4 straps only in the macro channels, fed at the strap ends on the block edges | whole sign-off 6, 125050d |
-| Power | (estimate) | 123.1 mW, 81.1 mW of it in the SRAMs and 29.2 mW in the clock, on the workload at tt | whole sign-off 6, 125050d |
-| Throughput | one event every 16 cycles a lane | 16.000 cycles per event at `out_data` | whole sign-off 6, 125050d |
-| Commit to interaction | at most 10 cycles | 9 cycles by design, checked by two RTL assertions | whole sign-off 6, 125050d |
-| Size | about 90,000 cells, 14 SRAM macros at four lanes | 87,812 synthesized cells at three lanes (86,870 without buffers and ties), 11 SRAM macros | whole sign-off 6, 125050d |
-| Scan | full scan, 16 chains, clock gating | 16 chains of 20,903 flops; shift simulation and four-state check pass | whole sign-off 6, 125050d |
-| Clock tree | a designed tree; budgets of 3.5 ns insertion and 0.4 ns skew at ss (doc/plan.rst, section Clock structure) | 4.295 to 4.746 ns at ss (skew 0.451 ns), 1.505 to 1.687 ns at ff (0.182 ns); port registers within 0.173 ns of their mean; clock slew 140.6 ps at tt; both budgets missed (run record "Clock tree and SRAM read capture") | whole sign-off 6, 125050d |
-| SRAM read capture | at least 0.10 ns at every corner | +0.517 ns at ss, +0.226 ns at tt, +0.117 ns at ff | whole sign-off 6, 125050d |
-| Resets | each alone and both, at their minimum length, from a random start | 12 random-start runs (three cases, seeds 1 to 4) pass, twice in the same `make signoff` | whole sign-off 6, 125050d |
-| Gate-level, proofs, crossings | sign-off's gatesim, rtl, equiv, structure, crossings | all pass; the register-level proof leaves 389 of 62,063 compare points to random cycles; the project's proof of the final netlist against the RTL passes from the end of a reset, last in the same `make signoff` | whole sign-off 6, 125050d |
-| Bench, coverage, mutants | sign-off's bars | 16 of 16 items; 100% of lines and branches; 28 of 30 and 19 of 20 mutants caught | whole sign-off 6, 125050d |
-| DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) | whole sign-off 6, 125050d |
-| Slew and capacitance | Liberty's and the SDC's limits, 150 ps clock slew at tt | 0 pins over at every corner | whole sign-off 6, 125050d |
+| Core clock, setup | 104 MHz (9.615 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns uncertainty | +0.428 ns worst setup slack, both modes, in lane 1's intake (the gain multiply into `product_low`); +0.853 ns on the layout of whole sign-off 6 | whole sign-off 8, 2cb2fd0 |
+| Hold | at the fast corner too, 50 ps uncertainty | +0.096 ns worst hold slack, every corner and mode | whole sign-off 8, 2cb2fd0 |
+| APB clock | 50 MHz, asynchronous to the core clock | 20 ns; crossings bounded by 9.6 ns maximum delays; crossing check passes | whole sign-off 8, 2cb2fd0 |
+| Modes | `func`, and `shift` at 25 MHz | both timed at three corners, 45 of 45 slack items | whole sign-off 8, 2cb2fd0 |
+| Hit inputs, interaction output, APB | 3.8, 4.8 and 9 ns budgets on the west, east and north edges | the sdc and slack checks pass; 102 pins west, 66 east, 124 north | whole sign-off 8, 2cb2fd0 |
+| Outline | fixed at RTL freeze: die 2886.96 x 2227.68 um (6,431,223 um2), 58% starting utilization | goal on `die_area_um2` passes; 58.0% at the start, 58.5% placed, 60.6% after the ECO stage (3,833,769 um2 of cells and macros) | whole sign-off 8, 2cb2fd0 |
+| Layers | signals met1 to met4, power met4 and met5 | no signal above met4, no strap above met5; met3 and met4 tracks at 0.62 um | whole sign-off 8, 2cb2fd0 |
+| Global route | no overflow before detailed routing | 3 tracks on 3 gcell edges at the first global route, 3 on 2 at the route of the repaired placement, all at the south-west corner of lane 1's gain map (61 and 22 on the layout of whole sign-off 6, 998 at first); pending | whole sign-off 8, 2cb2fd0 (route stage) |
+| Static IR drop | 3% per rail, each SRAM at 6 mW | 1.14% (20.5 mV) on VPWR, 1.24% (22.4 mV) on VGND, with met4 straps only in the macro channels and every other rail stack at the two pairs in the lanes' bands, fed at the strap ends on the block edges (0.85% with every stack in whole sign-off 6) | whole sign-off 8, 2cb2fd0 |
+| Power | (estimate) | 123.2 mW, 81.1 mW of it in the SRAMs and 29.4 mW in the clock, on the workload at tt | whole sign-off 8, 2cb2fd0 |
+| Throughput | one event every 16 cycles a lane | 16.000 cycles per event at `out_data` | whole sign-off 8, 2cb2fd0 |
+| Commit to interaction | at most 10 cycles | 9 cycles by design, checked by two RTL assertions | whole sign-off 8, 2cb2fd0 |
+| Size | about 90,000 cells, 14 SRAM macros at four lanes | 87,812 synthesized cells at three lanes (86,870 without buffers and ties), 11 SRAM macros | whole sign-off 8, 2cb2fd0 |
+| Scan | full scan, 16 chains, clock gating | 16 chains of 20,903 flops; shift simulation and four-state check pass | whole sign-off 8, 2cb2fd0 |
+| Clock tree | a designed tree; budgets of 3.5 ns insertion and 0.4 ns skew at ss (doc/plan.rst, section Clock structure) | 4.206 to 4.670 ns at ss (skew 0.463 ns), 1.465 to 1.623 ns at ff (0.159 ns); port registers within 0.236 ns of their mean; clock slew 104.4 ps at tt (140.6 ps in whole sign-off 6, before `pclk`'s leaves were held to their span); both budgets missed (run record "Clock tree and SRAM read capture") | whole sign-off 8, 2cb2fd0 |
+| SRAM read capture | at least 0.10 ns at every corner | +0.514 ns at ss, +0.225 ns at tt, +0.117 ns at ff | whole sign-off 8, 2cb2fd0 |
+| Resets | each alone and both, at their minimum length, from a random start | 12 random-start runs (three cases, seeds 1 to 4) pass, twice in the same `make signoff` | whole sign-off 8, 2cb2fd0 |
+| Gate-level, proofs, crossings | sign-off's gatesim, rtl, equiv, structure, crossings | all pass; the register-level proof leaves 394 of 62,063 compare points to random cycles; the project's proof of the final netlist against the RTL, from the end of a reset, ended without an answer at 8 threads in that `make signoff` (both certificates refused) and passes at 4 threads, in the CI run of 9a08b37 on the same netlist and again in the same clone | whole sign-off 8, 2cb2fd0 |
+| Bench, coverage, mutants | sign-off's bars | 16 of 16 items; 100% of lines and branches; 28 of 30 and 19 of 20 mutants caught | whole sign-off 8, 2cb2fd0 |
+| DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) | whole sign-off 8, 2cb2fd0 |
+| Slew and capacitance | Liberty's and the SDC's limits, 150 ps clock slew at tt | 0 pins over at every corner | whole sign-off 8, 2cb2fd0 |
 
 ### B1
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Metal-only change | no cell added, removed, resized or moved; nothing changed through li1 | 86 spare cells reconnected; sign-off's frozen check finds 0 changes to base layers, ports, pins, pin order, outline and clock tree, and its goals 0 cells added, removed, resized or moved; the layer comparison finds no difference on 21 layers through li1 | whole sign-off 6 of B1, 125050d |
-| Gate count | each change within 30 gates | 24 gates in each lane's copy of the pairing (72 in all), 12 gates and 2 flops for the hit-overflow status; 86 spare cells | whole sign-off 6 of B1, 125050d |
-| Function | the patched RTL | proved equal to the patched RTL (`make b1_equiv`) in the clean clone of a2c9de4, on the same B1 (DEF sha256 8efc04b56177); sign-off's equiv, gatesim and rtl checks pass; the B1 bench, its coverage and mutants run in its sign-off | whole sign-off 6 of B1, 125050d |
-| Timing | as A0 | sign-off's slack passes: +0.752 ns setup (lane 0's loop candidates into its last-of-event register, which B1 rewires), +0.054 ns hold | whole sign-off 6 of B1, 125050d |
-| Electrical | Liberty's and the SDC's limits | 0 pins over at every corner; the interrupt register's new data and the long branches to the spare cells are driven by A0 buffers (eco/README.rst) | whole sign-off 6 of B1, 125050d |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, among them frozen, goals 7 of 7, DRC and LVS clean, bench, 100% coverage, mutants 29 of 30 and 19 of 20, drop 0.85% | whole sign-off 6 of B1, 125050d |
+| Metal-only change | no cell added, removed, resized or moved; nothing changed through li1 | 87 spare cells reconnected; sign-off's frozen check finds 0 changes to base layers, ports, pins, pin order, outline and clock tree, and its goals 0 cells added, removed, resized or moved; the layer comparison finds no difference on 21 layers through li1 | whole sign-off 8 of B1, 2cb2fd0 |
+| Gate count | each change within 30 gates | 24 gates in the pairing's copies of lanes 0 and 2 and 25 in lane 1 (73 in all), 12 gates and 2 flops for the hit-overflow status; 87 spare cells | whole sign-off 8 of B1, 2cb2fd0 |
+| Function | the patched RTL | proved equal to the patched RTL (`make b1_equiv`) in the CI run of 9a08b37, on the same B1 (DEF sha256 e4ab0664b2f6); sign-off's equiv, gatesim and rtl checks pass; the B1 bench, its coverage and mutants run in its sign-off | whole sign-off 8 of B1, 2cb2fd0 |
+| Timing | as A0 | sign-off's slack passes: +0.428 ns setup (lane 1's intake, as in A0), +0.094 ns hold; the endpoint groups that B1 changes have +0.302 ns or more at ss in the flow's timer | whole sign-off 8 of B1, 2cb2fd0 |
+| Electrical | Liberty's and the SDC's limits | 0 pins over at every corner; the interrupt register's new data and the long branches to the spare cells are driven by A0 buffers (eco/README.rst) | whole sign-off 8 of B1, 2cb2fd0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, among them frozen, goals 7 of 7, DRC and LVS clean, bench, 100% coverage, mutants 29 of 30 and 19 of 20, drop 1.24% | whole sign-off 8 of B1, 2cb2fd0 |
 
 ## Using the repository
 
@@ -86,7 +93,7 @@ views, the B1 margins and B1's proof were made in that clone.
 | `make b1_signoff` | the whole sign-off of B1 (`signoff/czt_recon_b1.toml`), then the layer comparison with A0 through li1, the scan shift of the B1 netlist and B1's other own checks; `make signoff` runs it after A0 |
 | `make layer_compare b1_margins b1_spares` | the layer comparison alone, the worst slack of each endpoint group that B1 changes, and the spare cells used and left |
 
-CI runs `.ci/run`, which installs what the checks use and then calls `make ci`. On commit 6ec07d4 it passed in 1,751 s (29 minutes), and `.ci/run` in a fresh clone of d6a1666 with an empty HOME passed in 28 minutes. On the final layout, `.ci/run` in a fresh clone of 125050d with an empty HOME passed in 2,179 s (36 minutes), run at a lower priority beside whole sign-off 6, and again in a fresh clone of a2f9fcf, alone, in 2,028 s (34 minutes), where it rebuilt the same `6_eco` DEF (sha256 22336996b68e) and B1 DEF (8efc04b56177). CI builds B1's layout and proves it equal to the patched RTL (`make b1_layout b1_equiv`), but leaves out the layer comparison, which runs in `make b1_signoff` and so in `make signoff`: in a fresh clone of d6a1666 the two GDS merges and the comparison took 7 minutes (the comparison 390 s), which would take CI past about 35 minutes. On b0d3a03 it had failed at the equivalence checker's refusal of its own certificate, which the runner now meets with a second proof (tools/README.rst).
+CI runs `.ci/run`, which installs what the checks use and then calls `make ci`. On the final layout, `.ci/run` in a fresh clone of 9a08b37 with an empty HOME passed in 2,106 s (35 minutes), run at a lower priority beside whole sign-off 8, where it rebuilt the same `6_eco` DEF (sha256 0fcd93bc7e69) and B1 DEF (e4ab0664b2f6) as that sign-off. The run before it, in a fresh clone of 734e66c on the layout of 89bb751, failed at the equivalence checker's refusal of both of its certificates at 8 threads; the proofs now run at 4 threads (tools/README.rst). On commit 6ec07d4 CI passed in 1,751 s (29 minutes), and on the layout of whole sign-off 6 in 2,179 s and 2,028 s. CI builds B1's layout and proves it equal to the patched RTL (`make b1_layout b1_equiv`), but leaves out the layer comparison, which runs in `make b1_signoff` and so in `make signoff`: in a fresh clone of d6a1666 the two GDS merges and the comparison took 7 minutes (the comparison 390 s), which would take CI past about 35 minutes.
 
 ## Tools
 
@@ -122,48 +129,35 @@ patches in eco/ that make applies to a copy.
 
 ## Open items
 
-- Global routing does not end without overflow, as the plan asks before detailed routing. The
-  final layout leaves 61 tracks over the adjusted capacity on 58 gcell edges at the first global
-  route and 22 on 21 at the route of the repaired placement, all but four a single track over on
-  one edge, mostly in lane 1: at the south-east corner of its hit buffer, at the strap pair west
-  of its steering unit and in its ranking stage (46 and 53 on the layout of b2dccb6, 998 at
-  first). The router stops once no edge is short of raw tracks, and detailed routing ends with no
-  violation. The route stage stops on overflow unless the pending list names it, and it does
+- Global routing does not end without overflow, as the plan asks before detailed routing. The final
+  layout leaves 3 tracks over the adjusted capacity on 3 gcell edges at the first global route and 3
+  on 2 at the route of the repaired placement, all at the south-west corner of lane 1's gain map,
+  where the gap west of the map opens onto lane 1's band (61 and 22 on the layout of whole sign-off
+  6, 998 at first). The router stops once no edge is short of raw tracks, and detailed routing ends
+  with no violation. The route stage stops on overflow unless the pending list names it, and it does
   (`global_route_overflow`), so release 1.0 cannot be declared. The run record "Global route
-  overflow at lane 1's gap" lists the trials. Blocking the east column's pin-side channels and
-  dropping the register file's zone (now in the flow) halved the overflow over six placement seeds
-  (19 to 91 tracks against 19 to 238), but no seed reached zero. The router ends 10 to 26 rounds
-  into its 50 while the count still falls. Each edge left is over the capacity of both layers of
-  its direction, which the router's table splits mostly onto met1 and met2. Annealing after
-  legalization, a higher effort, stricter capacity as a guide, long nets held to met3 and met4,
-  and rounds of routing obstructions at the overflowing gcells did not clear it (53 to 2,981
-  tracks, against 61 and 91 without). As a probe, the overflow falls to 1 or 2 tracks with every
-  layer adjustment 0.10 lower, the edge left being the corner of lane 1's hit buffer; the margins
-  were not lowered (run record, section "The router's stop, its margins and guided rerouting").
-  Setting the two straps of each pair apart, so that they fall into different gcell edges, and
-  giving lane 1 more of the band that it shares with lane 2 lowered the mean of three placement
-  draws by about a third (the strap spacing took the mean of the last route from 68 to 39 tracks),
-  but no draw reached zero, and with the straps apart the last route of the flow's own draw got
-  worse (28 tracks against 22), so the strap spacing stays a candidate and was not merged.
-  OpenROAD's global router left 180 and 189 tracks on the same placements as the first and last
-  routes (run record, section "Strap spacing, room for lane 1 and a second router"). Moving the
-  boundary of lane 1's stripe 50 um north, which evens the fill of the lane regions (about 40% for
-  lanes 0 and 1, against 36% and 45%), alone or with a placement density of 0.45, with the straps
-  on the gcell grid, with the clock-tree stage's repairs changed or with lane 1's map moved east,
-  gave means of 18 to 54 tracks over three draws at the first route (23 at best at the last route,
-  against 68), and no draw reached zero at either route (run record, section "Lane stripes evened,
-  a lower density and straps on the gcell grid"). The scan chains add 4.9% of all nets'
-  half-perimeter; ordering each chain by nearest neighbour cut its hops by 28% and left 28, 18 and
-  67 tracks at the first route, and rerouting only the nets of the overflowing gcells, held off
-  them by obstructions kept from round to round, grew the overflow to 568 tracks after ten rounds
-  (run record, section "The last route's overflow, the scan chains, the gates' enables and
-  incremental rerouting"). Nine of the 22 tracks of the last route lie at the south mouth of lane
-  1's gap.
-- The clock tree misses its budgets of 3.5 ns of insertion and 0.4 ns of skew at ss: 4.295 to
-  4.746 ns and 0.451 ns. The trunk from the north centre takes about 2.2 ns, three nets of 1 to
+  overflow at lane 1's gap" lists the trials. The last change laid the met3 and met4 tracks at 0.62
+  um, the pitch of a wire beside a via, after which no vertical edge was left over capacity; kept
+  every other rail stack at the two strap pairs in the lanes' bands; and put each macro's pin edge
+  on a line of the gcell grid. Over six placement draws (before the leaves of `pclk` were held to
+  their span, which changed every route) it left 0 to 29 tracks at the first route (mean 7, against
+  46 before) and 1 to 14 at the route of the repaired placement (mean 5, against 68 over three
+  draws). What is left lies in lane 1's band right under its macro row, most of it where the cells
+  kept out of the gap's partial blockage stand at up to 72% just east of its edge. Padding the cells
+  of the overflowing gcells and rerouting their nets around obstructions did not remove the last
+  tracks (run record, section "Tracks at the rules' pitch, thinned rail stacks and pin edges on the
+  gcell grid"). Earlier trials that did not help (the router's rounds and effort, stricter capacity
+  as a guide, long nets on met3 and met4, a second router, the scan order, a lower density, evened
+  stripes) are in the earlier sections; as a probe on the layout before the last change, the
+  overflow fell to 1 or 2 tracks with every layer adjustment 0.10 lower, and the margins were not
+  lowered.
+- Whole sign-off 8's `make signoff` ended with exit 2, since the equivalence checker refused both
+  certificates of its last step, the proof of the final netlist, at 8 threads. The tool layer of
+  9a08b37 runs the proofs at 4 threads, where the same netlists of A0 and B1 were proved
+  EQUIVALENT in CI, but no whole `make signoff` has run with it yet.
+- The clock tree misses its budgets of 3.5 ns of insertion and 0.4 ns of skew at ss: 4.206 to
+  4.670 ns and 0.463 ns. The trunk from the north centre takes about 2.2 ns, three nets of 1 to
   1.7 mm at 0.7 ns a level (run record "Clock tree and SRAM read capture").
-- The clock slew at tt is 140.6 ps against the limit of 150 ps, at
-  `u_bridge.request_wdata[28]`.
 - The proofs of the final netlists against the RTL start from the end of a reset of one tick of
   each clock, since each copy of a clock gate powers up in a state of its own.
 - Three mutants survive sign-off's draw, and no bench run that the specification allows can
@@ -171,5 +165,5 @@ patches in eco/ that make applies to a copy.
 - At the ports, a drop count whose clearing write wins over a same-cycle increment cannot be
   told from a correct design whose write lands a cycle later, since the specification leaves
   that timing free (design review item DR-23).
-- Sign-off's register-level proof rests 389 of 62,063 compare points on random cycles, and
+- Sign-off's register-level proof rests 394 of 62,063 compare points on random cycles, and
   every SRAM path, power and drop figure is an estimate from typical-only views.
