@@ -72,7 +72,7 @@
       "+test=registers +case=ties",
       "+test=directed +case=ties,limits,addback,depth,neighbours,window",
       "+test=latency +case=random",
-      "+test=reset_core +case=random +seed=5",
+      "+test=reset_core,reset_instant +case=random +seed=5",
       "+test=reset_apb +case=random +seed=6",
       "+test=reset_both +case=random +seed=7",
       "+test=window_write +case=window_write",

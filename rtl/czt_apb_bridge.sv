@@ -29,6 +29,10 @@ module czt_apb_bridge (
   logic core_running;
   logic start;
   logic complete;
+  logic request_next;
+  logic ready_next;
+  logic error_next;
+  logic [31:0] rdata_next;
 
   // Core reset state
   // The core pin clears this synchronizer at once, so that a reset of the core alone is seen
@@ -68,14 +72,37 @@ module czt_apb_bridge (
   assign start    = access && core_running && !request && !acknowledge_seen;
   assign complete = core_running && request && acknowledge_seen;
 
+  // Next state of the request and of the answer registers
+  always_comb begin
+    request_next = request;
+    if (!core_running || complete) begin
+      request_next = 1'b0;
+    end else if (start) begin
+      request_next = 1'b1;
+    end
+  end
+
+  always_comb begin
+    ready_next = 1'b0;
+    error_next = 1'b0;
+    rdata_next = apb_prdata;
+    if (access && !core_running) begin
+      ready_next = 1'b1;
+      error_next = 1'b1;
+      rdata_next = '0;
+    end else if (complete) begin
+      ready_next = 1'b1;
+      error_next = response_error;
+      rdata_next = response_rdata;
+    end
+  end
+
   // Four-phase request
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       request <= 1'b0;
-    end else if (!core_running || complete) begin
-      request <= 1'b0;
-    end else if (start) begin
-      request <= 1'b1;
+    end else begin
+      request <= request_next;
     end
   end
 
@@ -94,18 +121,37 @@ module czt_apb_bridge (
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
-    end else if (access && !core_running) begin
-      apb_pready  <= 1'b1;
-      apb_pslverr <= 1'b1;
-      apb_prdata  <= '0;
-    end else if (complete) begin
-      apb_pready  <= 1'b1;
-      apb_pslverr <= response_error;
-      apb_prdata  <= response_rdata;
     end else begin
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
+      apb_pready  <= ready_next;
+      apb_pslverr <= error_next;
+      apb_prdata  <= rdata_next;
     end
   end
+
+`ifndef SYNTHESIS
+  // Arm the check at the first pclk edge in reset. From a random start presetn can read high
+  // before any register has been reset.
+  logic reset_seen = 1'b0;
+  realtime pclk_rise_ns = -1.0;
+
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge pclk) begin
+    pclk_rise_ns = $realtime;
+  end
+
+  // The inputs of the answer registers and of the request change only at pclk edges, also when
+  // rst_n is asserted between edges, so that an answer is either whole or refused
+  always @(request_next or ready_next or error_next or rdata_next) begin
+    if (presetn && reset_seen) begin
+      assert ($realtime == pclk_rise_ns)
+        else $error("czt_apb_bridge: the next state of the answer or the request changed between pclk edges");
+    end
+  end
+`endif
 
 endmodule

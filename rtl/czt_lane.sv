@@ -344,6 +344,23 @@ module czt_lane #(
     end
   end
 
+  // The port-0 pins of the gain-and-offset map and of the gain map change only at edges of
+  // their clock, also when rst_n is asserted between edges, so that a write cut by the reset
+  // changes at most the word that it addresses
+  realtime config_rise_ns = -1.0;
+
+  always @(posedge config_clk) begin
+    config_rise_ns = $realtime;
+  end
+
+  always @(gain_ram_read or gain_ram_write or gain_ram_addr or map_ram_read or map_ram_write
+           or map_ram_addr) begin
+    if (reset_seen) begin
+      assert ($realtime == config_rise_ns)
+        else $error("czt_lane: a port-0 pin of a map changed between edges of its clock");
+    end
+  end
+
   // Catch configuration accesses to a running lane
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin

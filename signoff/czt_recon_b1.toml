@@ -80,10 +80,11 @@ scheme = "synchroniser"
 from = ["u_core_reset.sync_stage2"]
 reason = "the core's reset state is synchronized into pclk, so that the bridge answers at once while the core is in reset"
 
-# resets
+# resets: the raw pins reach only their reset synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
+to = ["u_core_reset.sync_stage1", "u_core_reset.sync_stage2", "u_apb_reset.sync_stage1", "u_apb_reset.sync_stage2"]
 modes = ["func"]
 reason = "each reset asserts at once and is released through a two-flop reset synchronizer"
 

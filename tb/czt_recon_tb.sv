@@ -1695,6 +1695,104 @@ module czt_recon_tb;
     check_events_counter();
   endtask
 
+  // rst_n asserted at random points of a clk cycle: in traffic while the status is polled, and
+  // at each clk cycle of a map write. The RTL's own assertions judge the register inputs and the
+  // map pins at every change; this test checks the answers and reads the written map back.
+  task automatic run_reset_instant();
+    load_case(case_list);
+    apply_config(ALL_LANES, 1'b0);
+    ready_mode = READY_DROPS;
+    gap_percent = 10;
+    start_feed(ALL_LANES);
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      repeat (40 + random_below(120)) @(posedge clk);
+      if (all_done())
+        break;
+      $display("phase rst_n at a random point while the status is polled, pulse %0d", pulse);
+      fork
+        begin
+          for (int poll = 0; poll < 10; poll++) begin
+            logic [31:0] data;
+            logic error;
+            logic [15:0] address;
+            address = poll % 2 == 0 ? STATUS : EVENTS + 16'(4 * random_below(lane_count));
+            apb_access(1'b0, address, 32'h0, data, error);
+            if (error && data !== 32'h0)
+              fail($sformatf("poll of %h: PSLVERR with data %h", address, data));
+            if (!error && address == STATUS && data[31:LANES] !== '0)
+              fail($sformatf("poll of STATUS: reserved bits set in %h", data));
+          end
+        end
+        begin
+          repeat (4 + random_below(20)) @(posedge pclk);
+          clk_edge_offset();
+          assert_core_reset();
+          #(RST_N_MIN_NS);
+          rst_n = 1'b1;
+        end
+      join
+      wait_core_ready();
+      apply_config(ALL_LANES, 1'b1);
+    end
+    wait_all_done("reset instant");
+    check_events_counter();
+
+    // One word of three maps, with rst_n at each of the first 16 clk cycles of its write
+    apb_write(CTRL, 32'h0);
+    wait_idle(ALL_LANES);
+    for (int map = 0; map < 3; map++) begin
+      int lane;
+      int words;
+      int word;
+      logic [15:0] base;
+      logic [15:0] address;
+      logic [31:0] old_words [512];
+      logic [31:0] seen;
+      lane = map % lane_count;
+      base = (map % 2 == 0 ? GAIN : PAIRMAP) + 16'(lane_window(lane));
+      words = map % 2 == 0 ? 256 : 512;
+      word = random_below(words);
+      address = base + 16'(4 * word);
+      for (int w = 0; w < words; w++)
+        apb_read(base + 16'(4 * w), old_words[w]);
+      for (int step = 0; step < 16; step++) begin
+        logic [31:0] read_data;
+        logic error;
+        apb_result_t result;
+        $display("phase rst_n at clk cycle %0d of a map write to %h, lane %0d", step, address, lane);
+        fork_delay = step;
+        fork
+          begin
+            @(posedge pclk);
+            repeat (fork_delay + 1) @(posedge clk);
+            #(0.5 + real'(random_below(80)) * clk_period_ns / 100.0);
+            reset_assert_ns = $realtime;
+            assert_core_reset();
+          end
+        join_none
+        apb_request(1'b1, address, ~old_words[word] ^ 32'(step), read_data, error, result);
+        if (result != APB_DONE)
+          fail("map write cut by rst_n got no answer");
+        else if (error && read_data !== 32'h0)
+          fail($sformatf("map write cut by rst_n: PSLVERR with data %h", read_data));
+        wait (rst_n == 1'b0);
+        if (reset_assert_ns + RST_N_MIN_NS > $realtime)
+          #(reset_assert_ns + RST_N_MIN_NS - $realtime);
+        rst_n = 1'b1;
+        wait_core_ready();
+        apb_write(address, old_words[word]);
+      end
+      for (int w = 0; w < words; w++) begin
+        apb_read(base + 16'(4 * w), seen);
+        if (seen !== old_words[w])
+          fail($sformatf("map word %h changed from %h to %h by writes to %h cut by rst_n",
+                         base + 16'(4 * w), old_words[w], seen, address));
+      end
+      $display("map of lane %0d at %h read back after 16 cut writes to %h", lane, base, address);
+    end
+    apply_config(ALL_LANES, 1'b1);
+  endtask
+
   // APB reset alone in mid-traffic and at each pclk cycle of a transfer
   task automatic run_reset_apb();
     logic [31:0] window_value;
@@ -2297,6 +2395,7 @@ module czt_recon_tb;
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "reset_both": run_reset_both();
+      "reset_instant": run_reset_instant();
       "irq": run_irq();
       "window_write": run_window_write();
       "drops_clear": run_drops_clear();
@@ -2320,7 +2419,8 @@ module czt_recon_tb;
     power_on();
     foreach (test_names[i])
       if (!(test_names[i] inside {"workload", "random", "full_rate", "disable", "registers", "directed", "latency",
-                                  "reset_core", "reset_apb", "reset_both", "irq", "window_write", "drops_clear"})) begin
+                                  "reset_core", "reset_apb", "reset_both", "reset_instant", "irq", "window_write",
+                                  "drops_clear"})) begin
         fail({"unknown test ", test_names[i]});
         end_run();
       end
