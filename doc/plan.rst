@@ -455,8 +455,31 @@ These holding registers have no reset, and only the request, acknowledge and
 state machines do, so a reset of one side never changes an access that the
 other side has already taken. A new request is raised only after the
 acknowledge is seen low, so an old acknowledge never completes a new access.
-The core's reset state reaches ``pclk`` through a two-flop chain that ``rst_n``
-clears asynchronously.
+The core's synchronized reset falls at once when ``rst_n`` is asserted, and it
+reaches ``pclk`` only as data, through a two-flop synchronizer that no reset
+clears. Both clocks run during each reset, so the synchronizer follows the
+core's state while ``presetn`` is low, and a reset of the bridge alone does not
+refuse the next access. Every input of the APB answer registers and of the
+request therefore changes only at ``pclk`` edges, and the bridge sees the
+assertion two to three ``pclk`` cycles late. The register file's response
+registers have no reset and keep their value through a core reset. They load
+only in the states that precede the acknowledge, in which the bridge does not
+read them, and hold while the acknowledge is out.
+
+The registers that select a map macro for a read, select its address or
+enable its write (the lane's ``config_issue``, the intake's ``input_valid`` and
+the match loop's ``pair_valid``) are cleared by the core's reset at a clock
+edge, not asynchronously. The lane's clocks run while the reset is low, so the
+port-0 pins of the gain-and-offset map and of the gain map change only at
+edges of the macro's clock, also when ``rst_n`` is asserted between edges.
+The testbench checks both rules at every change (Testbench, section Reset
+instants). One exposure is left: if ``rst_n`` is asserted inside the setup and
+hold window of the ``clk`` edge at which a lane takes a map access in, that
+edge loads the access's address, data and ``config_issue`` from register-file
+outputs that the reset clears at that instant. Those registers can then
+resolve to a mix of the old and new values, and a write can land on a word
+other than the one addressed. The design does not close this window, which is
+one setup-and-hold window for each map access.
 
 On the core side a register access is acknowledged 2 ``clk`` cycles after the
 synchronized request. A map access takes 3 cycles to issue and 4 more until

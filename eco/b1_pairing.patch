@@ -43,7 +43,7 @@ B1 charge-sharing pairing
 +  assign last = (pairings == 2'd3) || !(|(column_left & ~col_retire));
  
    // Pairing to the correction unit
-   always_ff @(posedge clk or negedge rst_n) begin
+   // pair_valid selects the lane's gain map for a read, so the reset clears it at a clock edge: the
 --- a/rtl/czt_match_rank.sv
 +++ b/rtl/czt_match_rank.sv
 @@ -123,6 +123,7 @@ module czt_match_rank (

@@ -3,7 +3,6 @@
 module czt_apb_bridge (
   input  logic        pclk,
   input  logic        presetn,
-  input  logic        rst_n,
   input  logic        core_rst_n,
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -35,14 +34,17 @@ module czt_apb_bridge (
   logic [31:0] rdata_next;
 
   // Core reset state
-  // The core pin clears this synchronizer at once, so that a reset of the core alone is seen
-  // even when it is shorter than a pclk cycle, and presetn does not clear it.
+  // The core's synchronized reset falls at once when rst_n is asserted, and it reaches the bridge
+  // only as data through this synchronizer, so that every input of the answer registers and of
+  // the request changes only at pclk edges. Neither reset clears the synchronizer: with both
+  // clocks running through each reset, it follows the core's state while presetn is low, and a
+  // reset of the bridge alone does not refuse the next access. Its clear input is tied off.
   czt_sync2 #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_core_state (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_rst_n),
     .q     (core_running)
   );

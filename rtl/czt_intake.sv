@@ -90,13 +90,21 @@ module czt_intake (
   assign accept = hit_valid && hit_ready;
   assign event_open_next = accept ? !hit_data[31] : event_open;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // input_valid selects the gain map for a read, so the reset clears it at a clock edge: the map
+  // pins then change only at clock edges.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
+    end else begin
+      input_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       event_open <= 1'b0;
       hit_ready <= 1'b0;
     end else begin
-      input_valid <= accept;
       event_open <= event_open_next;
       hit_ready <= (enable || event_open_next) && (reserved_words <= 9'(READY_LIMIT));
     end

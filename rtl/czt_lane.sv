@@ -141,14 +141,22 @@ module czt_lane #(
   // An access takes four cycles: issue, macro read, capture in the wrapper, answer.
   assign config_busy = config_issue || config_wait || config_capture || cfg_done;
 
-  always_ff @(posedge config_clk or negedge rst_n) begin
+  // config_issue selects the map address and enables the map write, so the reset clears it at a
+  // clock edge: the map pins then change only at edges of config_clk, which runs in reset.
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       config_issue <= 1'b0;
+    end else begin
+      config_issue <= cfg_valid && !config_busy;
+    end
+  end
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
       config_wait <= 1'b0;
       config_capture <= 1'b0;
       cfg_done <= 1'b0;
     end else begin
-      config_issue <= cfg_valid && !config_busy;
       config_wait <= config_issue;
       config_capture <= config_wait;
       cfg_done <= config_capture;

@@ -164,7 +164,9 @@ module czt_match_loop (
   assign last = (pairings == 2'd3) || !(|(column_left & ~col_pick));
 
   // Pairing to the correction unit
-  always_ff @(posedge clk or negedge rst_n) begin
+  // pair_valid selects the lane's gain map for a read, so the reset clears it at a clock edge: the
+  // map pins then change only at clock edges.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
     end else begin

@@ -62,7 +62,6 @@ module czt_recon #(
   czt_apb_bridge u_bridge (
     .pclk           (pclk),
     .presetn        (apb_rst_n),
-    .rst_n          (rst_n),
     .core_rst_n     (core_rst_n),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),

@@ -78,7 +78,7 @@ reason = "the interrupt is formed in clk and synchronized into pclk before it le
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset.sync_stage2"]
-reason = "the core's reset state is synchronized into pclk, so that the bridge answers at once while the core is in reset"
+reason = "the core's synchronized reset crosses into pclk as data, through a two-flop synchronizer that no reset clears, so that the bridge refuses accesses while the core is in reset"
 
 # resets: the raw pins reach only their reset synchronizers
 [[crossing]]
