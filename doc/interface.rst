@@ -22,6 +22,11 @@ Every port is a scalar or a packed vector. Lane L of a bus with W bits for each
 lane occupies slice ``[L*W +: W]``. The timing budgets at the ports are given
 in the plan, section Port budgets.
 
+Each clock may run at any frequency up to its rated one (``clk`` 104 MHz,
+``pclk`` 50 MHz), and the two clocks at any ratio and phase. The timing is
+signed off at the rated frequencies, and the access lengths in section
+Registers are given at those rates.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 6 10 8 14 46
@@ -37,7 +42,7 @@ in the plan, section Port budgets.
      - 1
      -
      - north
-     - Core clock, 104 MHz (9.615 ns)
+     - Core clock, up to 104 MHz (9.615 ns)
    * - ``rst_n``
      - in
      - 1
@@ -49,7 +54,7 @@ in the plan, section Port budgets.
      - 1
      -
      - north
-     - APB clock, 50 MHz (20 ns), asynchronous to ``clk``
+     - APB clock, up to 50 MHz (20 ns), asynchronous to ``clk``
    * - ``presetn``
      - in
      - 1
@@ -361,7 +366,9 @@ every 16 cycles.
 
 With one lane active, ``out_ready`` high and the block otherwise empty, the
 first interaction of an event whose end-of-event hit is kept is valid at
-``out_data`` exactly 47 cycles after the cycle in which that hit was accepted.
+``out_data`` exactly 47 cycles after the cycle in which that hit was accepted
+(``out_valid`` rises at the 46th rising edge of ``clk`` after the edge that
+accepts the hit, so with ``out_ready`` high the word is taken at the 47th).
 The further interactions of the event follow in consecutive cycles. The plan,
 section Pipeline and throughput, gives the schedule.
 
@@ -483,10 +490,14 @@ clears both of its counts. Writes to ``ID``, ``STATUS`` and ``EVENTS_L`` are
 ignored without an error. A write of 1 to a bit of ``IRQ_STATUS`` clears it,
 and a write of 0 leaves it unchanged.
 
-Each access takes wait states, whose number is free. Every access completes
-within 20 ``pclk`` cycles of its access phase. The bridge answers with
+Each access takes wait states, whose number is free. At the rated clocks every
+access completes within 20 ``pclk`` cycles of its access phase. The bridge answers with
 ``apb_pready`` high for exactly one ``pclk`` cycle, with ``apb_prdata`` and
-``apb_pslverr`` valid in that cycle. The access times depend on the phase
+``apb_pslverr`` valid in that cycle. ``apb_pready`` is low except in the cycle
+that ends an access. A register write takes effect in ``clk`` before
+``apb_pready`` rises. A hit's effect on ``EVENTS_L``, ``DROPS_L`` and
+``IRQ_STATUS`` is in place at the second rising edge of ``clk`` after the edge
+that accepts it. The access times depend on the phase
 between the clocks. Typical figures, from the setup phase to the cycle with
 ``apb_pready`` high, are:
 
@@ -541,8 +552,10 @@ Outcomes at shared resources
        collected its end-of-event word and takes the event in for add-back,
        and ``TIME_WINDOW`` once, when the match unit takes the event. A write
        in mid-event therefore applies from a later event, and which event is
-       the first to use it is free. No event uses a mix of old and new
-       values.
+       the first to use it is free. Each field is taken whole, but an event
+       near the write can use the old ``SHARE_WINDOW`` with the new
+       ``TIME_WINDOW``. To change both at one event boundary, write
+       ``WINDOW`` while the lane is idle.
    * - ``CTRL`` enable set again while the lane drains
      - The lane runs again (section Lane enable, drain and idle)
 
@@ -551,8 +564,9 @@ Interrupt
 =========
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_MASK``. It is formed in ``clk``,
-synchronized into ``pclk`` and driven from a ``pclk`` register, so it follows a
-change of status or mask after a delay of a few cycles. You clear the cause by
+synchronized into ``pclk`` and driven from a ``pclk`` register. ``irq``
+follows a change of ``IRQ_STATUS`` or ``IRQ_MASK`` within one ``clk`` cycle and
+three ``pclk`` cycles. You clear the cause by
 writing 1 to its bit in ``IRQ_STATUS``. In A0 the only sources are the
 reserved-side hits of each lane.
 
@@ -591,14 +605,26 @@ own domain. Both clocks must run during a reset.
 
 The minimum lengths, with both clocks running, are:
 
-* ``rst_n`` low for at least 200 ns,
-* ``presetn`` low for at least 400 ns.
+* ``rst_n`` low for at least 200 ns and at least 10 ``pclk`` cycles,
+* ``presetn`` low for at least 400 ns, at least 20 ``pclk`` cycles and at
+  least 20 ``clk`` cycles.
 
-While the core is in reset, every APB access ends at once with
-``apb_pslverr`` high and read data 0. The bridge sees the core's reset through
-a two-flop synchronizer, so an access that starts up to three ``pclk`` cycles
-after ``rst_n`` rises can still end this way. At most one access after the
-reset is refused, and later accesses complete normally.
+At the rated clocks the lengths in ns cover the cycle counts; at lower rates
+the cycle counts can be the longer.
+
+While the core is in reset, every APB access ends with ``apb_pslverr`` high
+and read data 0. The bridge sees the core's reset state through a two-flop
+synchronizer in ``pclk``, so it sees the assertion of ``rst_n`` some ``pclk``
+cycles late. An access that is open when ``rst_n`` is asserted gets
+``apb_pready`` within four ``pclk`` cycles of the assertion: with its whole
+answer if the core had already acknowledged it, and otherwise refused. From
+the fourth rising edge of ``pclk`` after the assertion on, while the core is in
+reset, every access is refused at the first rising edge of ``pclk`` in its
+access phase (3 ``pclk`` cycles from its setup phase, as in section
+Registers). After the release, an access whose access phase is sampled at one of
+the first three rising edges of ``pclk`` after ``rst_n`` rises can still end
+this way. At most one access after the reset is refused, and later accesses
+complete normally.
 
 The bridge starts an access on its access phase (``apb_psel`` and
 ``apb_penable`` both high). An access in the first cycle after ``presetn``
