@@ -330,7 +330,7 @@ Supply pins and straps
 
 ``VPWR`` and ``VGND`` are the block's straps, and the abstract gives each strap as a pin shape.
 met5 is the top metal, so your grid can't cross the block. Connect it to the strap ends on the
-block's edges:
+east, north and south edges:
 
 .. list-table::
    :header-rows: 1
@@ -341,9 +341,9 @@ block's edges:
      - Width
      - Pitch
      - Straps on each edge
-   * - west, east
+   * - east
      - met5
-     - 7.7 um
+     - 30.6 um
      - 125.8 um each net
      - 17 ``VPWR`` (y 105.23 to 2118.03), 18 ``VGND`` (y 42.33 to 2180.93)
    * - north, south
@@ -354,8 +354,11 @@ block's edges:
        1177.16, 2040.35, 2843.51)
 
 The coordinates are strap centres. The met4 straps run in pairs along the channels between the
-macro columns and along the core's sides, so the abstract's met4 pins lie in those channels. The sign-off configuration feeds the grid at exactly these
-strap ends (``signoff/czt_recon.toml``).
+macro columns and along the core's sides, so the abstract's met4 pins lie in those channels. The
+met5 straps also end on the west edge, where the digitizer interface abuts the block; nothing
+needs to reach them there, and the abutting block need not carry ``VPWR`` or ``VGND`` across the
+boundary. The sign-off configuration feeds the grid at exactly the strap ends in the table
+(``signoff/czt_recon.toml``), none on the west edge.
 
 SRAM power
 ----------

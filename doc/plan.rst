@@ -751,8 +751,9 @@ Power grid
 Power straps run on met4 (vertical) and met5 (horizontal) over the met1 rails,
 and signals use met1 to met4 only. met5 is the top metal, so the chip's grid
 cannot cross the block. The supply pins of the block are the ends of its
-straps at the die edges, met5 at the west and east and met4 at the north and
-south.
+straps at the die edges that the chip's grid can reach: met5 at the east and
+met4 at the north and south. The met5 straps also reach the west edge, but the
+digitizer interface abuts it, so nothing is fed there.
 
 The power grid script estimates the supply current from the netlist after the
 floorplan and sizes the met5 straps for 60% of the static drop limit of 3%
@@ -776,10 +777,10 @@ figures below are those of the first three-lane layout.
      - 465.9 mW
      - 259 mA at 1.80 V
 
-The met5 straps are fed at both ends and carry the current of a band one pitch
-high, drawn along their length, so the drop at the middle is ``I x R / 8``. The
-pitch of 125.8 um for each net puts three straps of each net over the supply
-pins of every SRAM. The width then follows from the densest horizontal band,
+The met5 straps are fed at their east ends alone and carry the current of a
+band one pitch high, drawn along their length, so the drop at the west end is
+``I x R / 2``. The pitch of 125.8 um for each net puts three straps of each net
+over the supply pins of every SRAM. The width then follows from the densest horizontal band,
 the one through a row of SRAMs.
 
 .. list-table::
@@ -791,9 +792,9 @@ the one through a row of SRAMs.
      - Pitch
      - Estimated drop
    * - met5, horizontal
-     - 7.7 um
+     - 30.6 um
      - 125.8 um
-     - 32.3 mV
+     - 32.4 mV
    * - met4, vertical
      - 1.2 um, in pairs
      - in the channels, at most 863 um
@@ -1074,8 +1075,10 @@ IR drop
 =======
 
 The block is one level, so it has the whole 3% of each rail. Sign-off feeds
-the grid at the strap ends on the die edges (``power.sources``), not over every
-strap, because the chip's grid can reach the block only there. The power
+the grid at the strap ends that the chip's grid can reach (``power.sources``):
+the east ends of the met5 straps and the north and south ends of the met4
+straps. It feeds no strap over its length and no end on the west edge, which
+the digitizer interface abuts. The power
 includes the 6 mW added to each SRAM. By the estimate in section Power grid,
 met5 takes 60% of the limit and the rest of the grid 30%, most of it on the
 rails since every other rail stack was taken out at two strap pairs. Whole

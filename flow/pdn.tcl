@@ -54,10 +54,11 @@ puts [format "pdn: current density %.3g A/um2 on average, %.3g A/um2 in the dens
   [expr {$cell_density + [tcl::mathop::+ {*}[dict values $sram_current]] / ($core_width * $core_height)}] $density]
 
 # Size the met5 straps
-# Each met5 strap is fed at its west and east ends and carries the current of a stripe one pitch
-# high, so its drop at the centre is density * pitch * (sheet / width) * core_width^2 / 8. The
-# pitch gives every SRAM three straps of each net over its supply pins; the width then meets 60% of
-# the drop limit. The rest is left for met4, the vias and the met1 rails.
+# Each met5 strap is fed at its east end alone, since the digitizer interface abuts the west edge
+# and the chip's grid cannot reach the strap ends there. A strap carries the current of a stripe
+# one pitch high, so its drop at the west end is density * pitch * (sheet / width) *
+# core_width^2 / 2. The pitch gives every SRAM three straps of each net over its supply pins; the
+# width then meets 60% of the drop limit. The rest is left for met4, the vias and the met1 rails.
 set sram_pin_span 1e9
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -69,7 +70,7 @@ set met5_pitch_grid [ord::dbu_to_microns [$met5 getPitch]]
 set met5_pitch [expr {$met5_pitch_grid * floor($sram_pin_span / 3.0 / $met5_pitch_grid)}]
 set met5_sheet [$met5 getResistance]
 set met5_drop [expr {0.6 * $drop_limit}]
-set met5_width [expr {$density * $met5_pitch * $met5_sheet * $core_width * $core_width / (8.0 * $met5_drop)}]
+set met5_width [expr {$density * $met5_pitch * $met5_sheet * $core_width * $core_width / (2.0 * $met5_drop)}]
 set met5_width [expr {max([ord::dbu_to_microns [$met5 getWidth]], 0.1 * ceil(10.0 * $met5_width))}]
 
 # Place the met4 straps in the channels between the macro columns
@@ -119,7 +120,7 @@ set rail_width 0.48
 set rail_sheet [[$tech findLayer met1] getResistance]
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set rail_drop [expr {$cell_density * $row_height * $rail_sheet / $rail_width * $met4_pitch * $met4_pitch / 8.0}]
-set met5_drop_estimate [expr {$density * $met5_pitch * $met5_sheet / $met5_width * $core_width * $core_width / 8.0}]
+set met5_drop_estimate [expr {$density * $met5_pitch * $met5_sheet / $met5_width * $core_width * $core_width / 2.0}]
 set met4_tracks [expr {100.0 * [llength $strap_centres] * 2 * ($met4_width + 2 * [ord::dbu_to_microns [$met4 getSpacing]]) / $core_width}]
 puts [format "pdn: met5 straps %.2f um every %.1f um, met4 strap pairs of %.2f um at most %.1f um apart (%.1f%% of met4 tracks)" \
   $met5_width $met5_pitch $met4_width $met4_pitch $met4_tracks]

@@ -112,11 +112,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan flop and stitches the chains after placement"
 
-# Feed points at the strap ends on the block edges, as for A0, whose grid B1 keeps
+# Feed points as for A0, whose grid B1 keeps: the strap ends that the chip's grid can reach
 [power]
 mode = "func"
-sources.VPWR = [["met5", 1.00, 2118.03], ["met5", 2885.96, 2118.03], ["met5", 1.00, 1992.23], ["met5", 2885.96, 1992.23], ["met5", 1.00, 1866.43], ["met5", 2885.96, 1866.43], ["met5", 1.00, 1740.63], ["met5", 2885.96, 1740.63], ["met5", 1.00, 1614.83], ["met5", 2885.96, 1614.83], ["met5", 1.00, 1489.03], ["met5", 2885.96, 1489.03], ["met5", 1.00, 1363.23], ["met5", 2885.96, 1363.23], ["met5", 1.00, 1237.43], ["met5", 2885.96, 1237.43], ["met5", 1.00, 1111.63], ["met5", 2885.96, 1111.63], ["met5", 1.00, 985.83], ["met5", 2885.96, 985.83], ["met5", 1.00, 860.03], ["met5", 2885.96, 860.03], ["met5", 1.00, 734.23], ["met5", 2885.96, 734.23], ["met5", 1.00, 608.43], ["met5", 2885.96, 608.43], ["met5", 1.00, 482.63], ["met5", 2885.96, 482.63], ["met5", 1.00, 356.83], ["met5", 2885.96, 356.83], ["met5", 1.00, 231.03], ["met5", 2885.96, 231.03], ["met5", 1.00, 105.23], ["met5", 2885.96, 105.23], ["met4", 2848.71, 1.00], ["met4", 2848.71, 2226.68], ["met4", 2045.55, 1.00], ["met4", 2045.55, 2226.68], ["met4", 1182.36, 1.00], ["met4", 1182.36, 2226.68], ["met4", 582.29, 1.00], ["met4", 582.29, 2226.68], ["met4", 42.25, 1.00], ["met4", 42.25, 2226.68]]
-sources.VGND = [["met5", 1.00, 2180.93], ["met5", 2885.96, 2180.93], ["met5", 1.00, 2055.13], ["met5", 2885.96, 2055.13], ["met5", 1.00, 1929.33], ["met5", 2885.96, 1929.33], ["met5", 1.00, 1803.53], ["met5", 2885.96, 1803.53], ["met5", 1.00, 1677.73], ["met5", 2885.96, 1677.73], ["met5", 1.00, 1551.93], ["met5", 2885.96, 1551.93], ["met5", 1.00, 1426.13], ["met5", 2885.96, 1426.13], ["met5", 1.00, 1300.33], ["met5", 2885.96, 1300.33], ["met5", 1.00, 1174.53], ["met5", 2885.96, 1174.53], ["met5", 1.00, 1048.73], ["met5", 2885.96, 1048.73], ["met5", 1.00, 922.93], ["met5", 2885.96, 922.93], ["met5", 1.00, 797.13], ["met5", 2885.96, 797.13], ["met5", 1.00, 671.33], ["met5", 2885.96, 671.33], ["met5", 1.00, 545.53], ["met5", 2885.96, 545.53], ["met5", 1.00, 419.73], ["met5", 2885.96, 419.73], ["met5", 1.00, 293.93], ["met5", 2885.96, 293.93], ["met5", 1.00, 168.13], ["met5", 2885.96, 168.13], ["met5", 1.00, 42.33], ["met5", 2885.96, 42.33], ["met4", 2843.51, 1.00], ["met4", 2843.51, 2226.68], ["met4", 2040.35, 1.00], ["met4", 2040.35, 2226.68], ["met4", 1177.16, 1.00], ["met4", 1177.16, 2226.68], ["met4", 577.09, 1.00], ["met4", 577.09, 2226.68], ["met4", 37.05, 1.00], ["met4", 37.05, 2226.68]]
+sources.VPWR = [["met5", 2885.96, 2118.03], ["met5", 2885.96, 1992.23], ["met5", 2885.96, 1866.43], ["met5", 2885.96, 1740.63], ["met5", 2885.96, 1614.83], ["met5", 2885.96, 1489.03], ["met5", 2885.96, 1363.23], ["met5", 2885.96, 1237.43], ["met5", 2885.96, 1111.63], ["met5", 2885.96, 985.83], ["met5", 2885.96, 860.03], ["met5", 2885.96, 734.23], ["met5", 2885.96, 608.43], ["met5", 2885.96, 482.63], ["met5", 2885.96, 356.83], ["met5", 2885.96, 231.03], ["met5", 2885.96, 105.23], ["met4", 2848.71, 1.00], ["met4", 2848.71, 2226.68], ["met4", 2045.55, 1.00], ["met4", 2045.55, 2226.68], ["met4", 1182.36, 1.00], ["met4", 1182.36, 2226.68], ["met4", 582.29, 1.00], ["met4", 582.29, 2226.68], ["met4", 42.25, 1.00], ["met4", 42.25, 2226.68]]
+sources.VGND = [["met5", 2885.96, 2180.93], ["met5", 2885.96, 2055.13], ["met5", 2885.96, 1929.33], ["met5", 2885.96, 1803.53], ["met5", 2885.96, 1677.73], ["met5", 2885.96, 1551.93], ["met5", 2885.96, 1426.13], ["met5", 2885.96, 1300.33], ["met5", 2885.96, 1174.53], ["met5", 2885.96, 1048.73], ["met5", 2885.96, 922.93], ["met5", 2885.96, 797.13], ["met5", 2885.96, 671.33], ["met5", 2885.96, 545.53], ["met5", 2885.96, 419.73], ["met5", 2885.96, 293.93], ["met5", 2885.96, 168.13], ["met5", 2885.96, 42.33], ["met4", 2843.51, 1.00], ["met4", 2843.51, 2226.68], ["met4", 2040.35, 1.00], ["met4", 2040.35, 2226.68], ["met4", 1177.16, 1.00], ["met4", 1177.16, 2226.68], ["met4", 577.09, 1.00], ["met4", 577.09, 2226.68], ["met4", 37.05, 1.00], ["met4", 37.05, 2226.68]]
 
 # coverage
 [[coverage.exclude]]
