@@ -192,6 +192,7 @@ class Edits:
         self.taken = collections.defaultdict(int)
         self.used = collections.Counter()
         self.cut = set()
+        self.read = set()
 
     def spare(self, cluster, kind):
         # next free spare of one kind, in the order of placement
@@ -213,6 +214,7 @@ class Edits:
         for pin, net in inputs.items():
             if net in self.netlist.driver and not net.startswith("spare_"):
                 net = min(self.netlist.copies(net, self.cut), key=lambda copy: self.netlist.distance(copy, point))
+            self.read.add(net)
             self.connect(name, pin, net, reason)
         output_pin = "X" if "X" in self.netlist.functions[f"sky130_fd_sc_hd__{kind}"] else "Y"
         self.connect(name, output_pin, output, reason)
@@ -237,6 +239,20 @@ class Edits:
         return data
 
 
+def downstream_read(netlist, buffer, edits):
+    # whether a new gate reads the output of a buffer or of a buffer behind it
+    queue = [buffer]
+    while queue:
+        current = queue.pop()
+        for name, net in netlist.pins(current).items():
+            if name not in OUTPUT_PINS:
+                continue
+            if net in edits.read:
+                return True
+            queue.extend(load for load, _ in netlist.loads.get(net, []) if PASS_THROUGH.search(netlist.kind(load)))
+    return False
+
+
 def move_loads(netlist, net, replace, wanted, edits, reason, inverted=False):
     # move every input on net whose cone ends only in the wanted registers
     # replace(net, inverted) names the net that takes over from a copy of either polarity.
@@ -248,7 +264,12 @@ def move_loads(netlist, net, replace, wanted, edits, reason, inverted=False):
         flops = netlist.reaches(load)
         if not flops:
             continue
-        if flops <= wanted:
+        if flops <= wanted and PASS_THROUGH.search(netlist.kind(load)) and downstream_read(netlist, load, edits):
+            # A buffer whose copy a new gate reads keeps its input, or the gate would read its own
+            # output; the buffer's loads move instead.
+            output = [other for name, other in netlist.pins(load).items() if name in OUTPUT_PINS][0]
+            moved += move_loads(netlist, output, replace, wanted, edits, reason, inverted)
+        elif flops <= wanted:
             target = target or replace(net, inverted)
             edits.connect(load, pin, target, reason)
             moved += 1

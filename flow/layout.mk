@@ -48,8 +48,8 @@ $(LAYOUT_DIR)/5_route.odb $(LAYOUT_ROUTED_NETLIST) &: flow/route.tcl flow/setup.
 
 # Repair slew, load and timing on the extracted routes, and reroute what changed
 # Only this stage reads the SRAM hold views, so a change to them leaves the earlier stages valid.
-$(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.def $(LAYOUT_FINAL_NETLIST) &: flow/eco.tcl flow/setup.tcl $(LAYOUT_DIR)/5_route.odb \
-  $(LAYOUT_HOLD_VIEW_FILES)
+$(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.def $(LAYOUT_FINAL_NETLIST) &: flow/eco.tcl flow/setup.tcl \
+  flow/respin_drivers.tcl eco/b1_edits.py $(LAYOUT_DIR)/5_route.odb $(LAYOUT_HOLD_VIEW_FILES)
 	$(call layout_stage,eco)
 
 # Congestion at placement, from a global route that is not kept
