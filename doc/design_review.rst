@@ -85,8 +85,9 @@ exist yet is marked as not yet run.
        phase during the bridge's reset release is never answered.
      - serious
      - The core's reset state is synchronized into ``pclk``, and every access
-       during it ends at once with PSLVERR and read data 0. The bridge starts
-       on the access phase.
+       during it ends with PSLVERR and read data 0, at the first edge of its
+       access phase once the bridge has seen the reset. The bridge starts on
+       the access phase.
      - ``+test=registers +case=ties`` (accesses during ``rst_n``),
        ``+test=reset_apb +case=random``, ``+test=reset_both +case=random``
    * - DR-10
