@@ -146,12 +146,19 @@ module czt_apb_bridge (
     pclk_rise_ns = $realtime;
   end
 
-  // The inputs of the answer registers and of the request change only at pclk edges, also when
-  // rst_n is asserted between edges, so that an answer is either whole or refused
-  always @(request_next or ready_next or error_next or rdata_next) begin
+  // The block's own inputs to the answer registers and to the request change only at pclk edges,
+  // also when rst_n is asserted between edges, so that an answer is either whole or refused: the
+  // core's state, the acknowledge, the request, and the response while it is selected. The APB
+  // inputs come from the master, timed by the port budgets.
+  logic [35:0] internal_inputs;
+
+  assign internal_inputs = {core_running, acknowledge_seen, request, complete,
+                            complete ? {response_error, response_rdata} : 33'd0};
+
+  always @(internal_inputs) begin
     if (presetn && reset_seen) begin
       assert ($realtime == pclk_rise_ns)
-        else $error("czt_apb_bridge: the next state of the answer or the request changed between pclk edges");
+        else $error("czt_apb_bridge: an input of the answer registers or of the request from inside the block changed between pclk edges");
     end
   end
 `endif
