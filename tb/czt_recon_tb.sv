@@ -198,6 +198,11 @@ module czt_recon_tb;
     16'h4500, 16'h4600, 16'h47FC, 16'h8000, 16'h8400, 16'h8800, 16'hC000, 16'hFFFC
   };
 
+  // Unmapped addresses whose word offset is that of CTRL, WINDOW or IRQ_MASK
+  logic [15:0] aliasing_addresses [6] = '{
+    16'h0104, 16'h010C, 16'h0114, 16'h1004, 16'h8004, 16'h800C
+  };
+
   // Map words of a lane that the map phase loads: every word of lane 0, and in the other lanes
   // every seventh word and each address bit, with every depth entry
   function automatic bit map_word_used(int lane, int index);
@@ -1489,6 +1494,11 @@ module czt_recon_tb;
       apb_expect_error(1'b1, unmapped_addresses[i], 32'hA5A5_5A5A);
     end
     apb_check(ID, ID_VALUE);
+    foreach (aliasing_addresses[i])
+      apb_expect_error(1'b1, aliasing_addresses[i], 32'hA5A5_5A5A);
+    apb_check(CTRL, 32'h0);
+    apb_check(WINDOW, 32'h0123_0456);
+    apb_check(IRQ_MASK, 32'h0);
 
     $display("phase map load and readback: every depth entry, every map word of lane 0, a sample of the others");
     for (int lane = 0; lane < lane_count; lane++) begin
