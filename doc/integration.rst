@@ -8,14 +8,15 @@ clocks (``clk`` and ``pclk``) and a reset for each. Its function and registers a
 doc/interface.rst. You receive it as two steppings, A0 and B1, which have the same ports, pins and
 abstract.
 
-Every figure below comes from the final layout, built from the flow files of commit ``2cb2fd0``
-(``build/layout``), and from B1 made on it (``build/b1/layout``), in whole sign-off 8, the run of
-``make signoff`` in a clean clone of that commit, in which the sign-off command ended with SIGNOFF
-PASS for A0 and for B1. The timing views, the integration constraints and their comparison with
-flat timing are those of ``make views`` on these two layouts in the same clone (run record
-"Hand-off views", section Views of the layout of 2cb2fd0). The clock arrivals measured inside the
-block come from the project's clock report (``flow/clock_report.tcl``) on the extracted parasitics
-of the final A0. Power, static drop and the scan shift come from the same run.
+Every figure below comes from the layout of the reset repair (``build/layout``) and from B1 made
+on it (``build/b1/layout``), as whole sign-off 11 built them from a clean clone of commit
+``3cda2b3`` and signed them off (run record "Whole sign-off on the final layout", section Eleventh
+run). Whole sign-off 10 (``f9a02c1``) had built the same two layouts byte for byte. The timing
+views, the integration constraints and their comparison with flat timing are those of ``make
+views`` on the layouts of whole sign-off 10, in its clone (run record "Hand-off views", section
+Views of the layout of f9a02c1). The clock arrivals measured inside the block come from the
+project's clock report (``flow/clock_report.tcl``) on the extracted parasitics of the final A0.
+Power, static drop and the scan shift come from whole sign-off 11.
 
 
 Views
@@ -183,21 +184,21 @@ arrival at the block's reference register, at that corner.
      - tt
      - ff
    * - ``clk``, registers and SRAM clock pins, from an ideal edge at the pin (model)
-     - 4.10 to 4.66
-     - 2.20 to 2.54
-     - 1.43 to 1.65
+     - 4.24 to 4.90
+     - 2.29 to 2.66
+     - 1.48 to 1.74
    * - ``clk``, reference register, early and late (integration constraints)
-     - 4.24 and 4.68
-     - 2.30 and 2.54
-     - 1.49 and 1.65
+     - 4.45 and 4.92
+     - 2.39 and 2.65
+     - 1.55 and 1.71
    * - ``pclk``, registers, from an ideal edge at the pin (model)
-     - 2.06 to 2.30
-     - 1.14 to 1.26
-     - 0.75 to 0.82
+     - 1.93 to 2.07
+     - 1.07 to 1.15
+     - 0.71 to 0.76
    * - ``pclk``, reference register, early and late (integration constraints)
-     - 2.18 and 2.41
-     - 1.20 and 1.33
-     - 0.79 and 0.87
+     - 2.01 and 2.23
+     - 1.11 and 1.23
+     - 0.74 and 0.82
 
 The model latencies are the clock tree paths of the Liberty models at zero input slew, without
 the port driver and without derates. The reference arrivals include the ``buf_4`` driver and the
@@ -211,20 +212,20 @@ the port driver and without derates. The reference arrivals include the ``buf_4`
      - ss
      - ff
    * - ``clk`` registers (20,813)
-     - 4.206 to 4.670, mean 4.462
-     - 1.465 to 1.623, mean 1.571
+     - 4.333 to 4.861, mean 4.685
+     - 1.517 to 1.713, mean 1.631
    * - ``clk`` SRAM clock pins (16)
-     - 4.307 to 4.776
-     - 1.513 to 1.688
+     - 4.653 to 5.000
+     - 1.602 to 1.769
    * - ``clk`` port registers (287), from the mean
-     - -0.236 to +0.129
-     - -0.085 to +0.041
+     - -0.287 to +0.062
+     - -0.054 to +0.014
    * - ``pclk`` registers (90)
-     - 2.152 to 2.390, mean 2.297
-     - 0.777 to 0.851, mean 0.827
+     - 2.020 to 2.158, mean 2.122
+     - 0.736 to 0.789, mean 0.777
    * - ``pclk`` port registers (83), from the mean
-     - -0.145 to +0.080
-     - -0.050 to +0.023
+     - -0.078 to +0.037
+     - -0.031 to +0.012
 
 Every port register lies within the window that the clock report holds it to (0.3 ns for
 ``clk``, 0.4 ns for ``pclk``). Note that the insertion delay of ``clk`` is large, nearly half the
@@ -247,11 +248,11 @@ register. The constraints of sign-off keep that credit. The loss is the same for
      - ss
      - ff
    * - ``clk`` (``hit_ready``, ``out_valid``, ``out_data``)
-     - 0.063
-     - 0.054 to 0.097
+     - 0.062
+     - 0.054 to 0.075
    * - ``pclk`` (``apb_prdata``, ``apb_pslverr``, ``irq``)
-     - 0.058 to 0.160
-     - 0.022 to 0.058
+     - 0.046 to 0.144
+     - 0.017 to 0.078
 
 The crossings between ``clk`` and ``pclk`` are inside the block, where the integration
 constraints bound them to 9.6 ns.
@@ -272,11 +273,16 @@ release them at any time relative to the clocks. Both clocks must run while a re
      - Minimum length
      - Reason
    * - ``rst_n``
-     - 200 ns (10 ``pclk`` cycles)
+     - 200 ns and 10 ``pclk`` cycles
      - The bridge must see the core in reset and withdraw an open request.
    * - ``presetn``
-     - 400 ns (20 ``pclk`` cycles)
+     - 400 ns, 20 ``pclk`` cycles and 20 ``clk`` cycles
      - The longest core access, the acknowledge's return and both synchronizers must end.
+
+At the rated clocks the lengths in ns cover the cycle counts; at lower clock rates the cycle
+counts can be the longer. The bridge sees the assertion of ``rst_n`` through a synchronizer, two
+to three ``pclk`` cycles late, so an access that is open at the assertion ends, whole or refused,
+within four ``pclk`` cycles of it.
 
 The integration constraints bound each reset's spread inside the block to 9.6 ns, with no hold
 check. A reset of one domain alone leaves the other domain working (doc/interface.rst, section
@@ -314,7 +320,7 @@ the chains shift. To return to ``func``:
 
 Both resets must be asserted before ``test_mode`` falls, so that no state loaded by scan starts an
 access. Capture (``test_mode`` 1, ``scan_en`` 0) is not a signed-off mode. The scan shift
-simulation of whole sign-off 8 shifted all 16 chains (20,903 flops) of the final A0 in this
+simulation of whole sign-off 11 shifted all 16 chains (20,903 flops) of the final A0 in this
 order. In ``func`` the scan ports carry no data and the integration constraints set them false.
 
 Every clock gate is open while ``scan_en`` is 1, so the SRAMs are clocked while their selects and
@@ -365,8 +371,8 @@ SRAM power
 
 The 11 SRAMs (six 256x32, five 512x32) take ``vccd1`` and ``vssd1`` from ``VPWR`` and ``VGND``
 through their met4 rings and the met5 straps that cross them, so the block needs no second supply.
-On the testbench's sustained workload at tt the block drew 123.2 mW in whole sign-off 8, of which
-81.1 mW was in the SRAMs and 29.4 mW in the clock network. This figure comes from the kit's
+On the testbench's sustained workload at tt the block drew 124.4 mW in whole sign-off 11, of which
+81.1 mW was in the SRAMs and 30.6 mW in the clock network. This figure comes from the kit's
 typical-only SRAM views plus the 6 mW for each macro that the specification sets, so it is an
 estimate.
 
@@ -374,11 +380,11 @@ IR drop
 -------
 
 The specification allows 3% of static drop on each rail, from the chip's supply to the cells, and
-the drops of the chip's grid and the block's add. In whole sign-off 8 the block's own grid dropped
-1.14% (20.5 mV) on ``VPWR``, at a cell of the shared band (x 1458.4, y 644.6), and 1.24%
-(22.4 mV) on ``VGND`` at a buffer in the same row (x 1397.7, y 641.9), from its strap ends, with
-each SRAM at 6 mW. Your grid may therefore drop at most 1.76% (31.7 mV at 1.80 V) up to the
-block's strap ends.
+the drops of the chip's grid and the block's add. In whole sign-off 11 the block's own grid,
+fed only at the strap ends of the table above (none on the west edge), dropped 1.43% (25.7 mV)
+on ``VPWR`` and 1.17% (21.0 mV) on ``VGND``, both at a clock buffer of the shared band (x 1353.8,
+y 644.6 and 641.9), with each SRAM at 6 mW. Your grid may therefore drop at most 1.57% (28.3 mV
+at 1.80 V) up to the east, north and south strap ends.
 
 
 Abstract
@@ -402,16 +408,16 @@ B1 is a metal-only change of A0 (doc/interface.rst, section B1 stepping), made o
 For integration:
 
 * The ports, the pins and the abstract are the same, and the two abstracts are byte-identical.
-* B1 adds, removes, moves and resizes no cell. It reconnects 87 spare cells in metal. The layer
+* B1 adds, removes, moves and resizes no cell. It reconnects 86 spare cells in metal. The layer
   comparison of B1 with the final A0 found no difference through li1 (run record "B1 sign-off
-  configuration and margins", section Whole sign-off of B1 on 2cb2fd0).
+  configuration and margins", section Whole sign-off of B1 on 3cda2b3).
 * The netlist differs in those connections and in the nets that the router moved. Use each
   stepping's own netlist, SPEF and models.
-* B1's clock arrivals lie within 7.3 ps of A0's at every corner in the integration constraints.
-  Its slack at the sample ports lies within 6 ps of A0's at ss (``apb_prdata[0]``).
-* B1's whole sign-off ended SIGNOFF PASS with +0.428 ns of setup and +0.094 ns of hold, against
-  +0.428 ns and +0.096 ns for A0, 123.2 mW and 1.24% of drop. In the flow's own timer every
-  endpoint group that B1 changes has at least +0.302 ns of setup at ss and +0.176 ns of hold at
+* B1's clock arrivals lie within 6.2 ps of A0's at every corner in the integration constraints.
+  Its slack at the sample ports lies within 4.2 ps of A0's at ss (``hit_valid[2]``).
+* B1's whole sign-off ended SIGNOFF PASS with +0.311 ns of setup and +0.089 ns of hold, against
+  +0.311 ns and +0.090 ns for A0, 124.4 mW and 1.43% of drop. In the flow's own timer every
+  endpoint group that B1 changes has at least +0.146 ns of setup at ss and +0.177 ns of hold at
   ff.
 * B1 on the final A0 is proved equal to the RTL with the B1 changes, from the end of a reset of
   one tick of each clock (that run record, section Equivalence).

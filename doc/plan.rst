@@ -798,11 +798,14 @@ the one through a row of SRAMs.
    * - met4, vertical
      - 1.2 um, in pairs
      - in the channels, at most 863 um
-     - 4.93 mV, 0.6% of the met4 tracks
+     - 4.92 mV, 0.6% of the met4 tracks
    * - met1 rails
      - 0.48 um
      - row pitch
-     - 11.6 mV, fed at most 1463 um apart
+     - 11.5 mV, fed at most 1463 um apart
+
+The figures are the power grid script's on the netlist of the reset repair
+(whole sign-off 11).
 
 Each met4 strap joins the rails through a stack of vias on every row, and the
 stacks take met2 and met3 tracks from the signal routes. On a regular pitch
@@ -825,7 +828,7 @@ every other rail of its net, the two pairs the opposite rails, wherever the rail
 also reaches a pair on each side. A rail segment that only this pair feeds, as
 in a channel between two macros, keeps all its stacks. Each rail is then fed
 from at least four of the five pairs, at most 1463 um apart, and the estimate
-for the rails takes that span: 11.6 mV, against 4.03 mV with every stack, and
+for the rails takes that span: 11.5 mV, against 4.01 mV with every stack, and
 48.8 mV for the whole grid against the limit of 54 mV. Each SRAM's
 met4 supply ring joins the met5 straps that cross it. The strap width is
 recomputed with the current on every run, so it changes with the netlist, and
@@ -1082,9 +1085,11 @@ the digitizer interface abuts. The power
 includes the 6 mW added to each SRAM. By the estimate in section Power grid,
 met5 takes 60% of the limit and the rest of the grid 30%, most of it on the
 rails since every other rail stack was taken out at two strap pairs. Whole
-sign-off 8 measured 1.14% on ``VPWR`` and 1.24% on ``VGND``, against 0.84% and
-0.85% with every stack in whole sign-off 6 (README, section Targets and
-results).
+sign-off 11 measured 1.43% on ``VPWR`` and 1.17% on ``VGND`` with the feed at
+the reachable strap ends and 30.6 um straps; whole sign-off 8 had measured
+1.14% and 1.24% with both ends of the 7.7 um straps fed, and the same layout
+fed at the reachable ends alone gave 1.45% and 1.57% (run record "Reset
+crossings into the APB answer and the maps", section Supply feed points).
 
 
 One level
@@ -1177,12 +1182,12 @@ of the changed logic, so for the pairing change it applies per lane.
      - 18 to 30 gates, no new flop
      - 3, one a lane
      - 54 to 90 gates
-     - 24 or 25 gates a lane, 73 in all (whole sign-off 8 of B1)
+     - 24 gates a lane, 72 in all (whole sign-off 11 of B1)
    * - hit-overflow status
      - 10 gates, 2 flops
      - one
      - 10 gates, 2 flops
-     - 12 gates, 2 flops (whole sign-off 8 of B1)
+     - 12 gates, 2 flops (whole sign-off 11 of B1)
 
 A lane's spare cluster holds 32 logic gates and 4 flops, so the pairing change
 fits it only if its gate types match the cluster's mix. The measured counts

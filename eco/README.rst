@@ -163,13 +163,12 @@ with every other cell left as it is and only pins reconnected.
      - Copies
      - Total
    * - charge-sharing pairing
-     - 24 gates: 6 MUX2 of size 2, 6 MUX2 of size 4, 6 AOI21, 6 NAND2; 25 in
-       lane 1, with one MUX2 more
+     - 24 gates: 6 MUX2 of size 2, 6 MUX2 of size 4, 6 AOI21, 6 NAND2
      - 0
      - 3 (one a lane)
-     - 73 gates, no flop
+     - 72 gates, no flop
    * - hit-overflow status
-     - 12 gates: 3 AOI21, 3 MUX2, 2 OR2, 2 NAND2, 1 NOR2, 1 INV
+     - 12 gates: 3 AOI21, 2 MUX2, 2 OR2, 2 NAND2, 2 NOR2, 1 INV
      - 2
      - 1
      - 12 gates, 2 flops
@@ -181,14 +180,16 @@ of the flag register). The last-of-event flag needs no gate of its own, since it
 column-retire net. Where repair has left an inverted copy of a column pick
 that also feeds other logic, that copy gets an inverted column retire of its
 own, one more MUX2. The databases of commits ``9b103ce`` and ``b2dccb6`` had
-one such copy in lane 0, those of ``55474a0`` and ``a2c9de4`` none, and that of
-``2cb2fd0`` one in lane 1.
+one such copy in lane 0, those of ``55474a0`` and ``a2c9de4`` none, that of
+``2cb2fd0`` one in lane 1, and that of the reset repair (``f9a02c1``) none.
 The overflow status takes two OR2 for the set, an AOI21
 and a MUX2 for the status register, a MUX2 for the mask register, an AOI21
 and an INV for the interrupt, and an AOI21 and two NAND2 for read-data bit 8.
 The read selects of the status and mask registers are not carried by single
-nets in A0, so each is made from two (a NOR2 and a MUX2). Both changes fit the
-bound of 30 gates for each copy.
+nets in A0, so each is made from two literals: a NOR2 where both are inverted,
+as on the A0 of ``f9a02c1``, a MUX2 where one is (on that of ``2cb2fd0`` one
+select took a MUX2 and the other a NOR2). Both changes fit the bound of 30
+gates for each copy.
 
 A full synthesis of the patched RTL restructures far more than the change
 (87,823 cells of A0 against 88,742 of B1, at commit ``a1c94f1`` and again at
@@ -271,7 +272,12 @@ credit), the load enable of each shared flag, the write strobes of
 change in read data that the lane-0 status and mask bits make). The script
 stops with a message if a point is missing, a gate feeds both kinds of
 register, or a cluster runs out of a cell kind. Where a net has buffered
-copies, each spare gate takes the copy that is driven nearest to it. Where
+copies, each spare gate takes the copy that is driven nearest to it. A buffer
+whose output a spare gate reads keeps its input even where every register
+behind it wants the new net, and its loads move instead; otherwise the gate
+would read its own output, as it did in lane 2 on the A0 of the reset repair
+before the script kept such buffers (run record "Reset crossings into the APB
+answer and the maps"). Where
 repair has put buffers on the data pin of the interrupt or read-data register
 alone, the new data enters ahead of them, so that they still drive the wire to
 the register and keep its hold padding.
@@ -344,13 +350,13 @@ is in the run record "B1 sign-off configuration and margins".
 Results on the final A0 database
 ================================
 
-Both changes were made on the A0 database of the flow files of commit ``2cb2fd0``
-(folder ``build/layout`` of the clean clone of whole sign-off 8) from 87 spare
-cells, with no cell added, removed, moved or resized (folder ``build/b1/layout``).
-The figures below come from the flow's own extraction and timer, one corner a
-session (``make b1_margins`` on both databases, in that clone), and from the B1
-checks of that ``make signoff`` (run record "B1 sign-off configuration and
-margins", section Whole sign-off of B1 on 2cb2fd0).
+Both changes were made on the A0 database of the reset repair (folder ``build/layout`` of the
+clean clones of whole sign-offs 10 and 11, commits ``f9a02c1`` and ``3cda2b3``, whose layouts are
+byte-identical) from 86 spare cells, with no cell added, removed, moved or resized (folder
+``build/b1/layout``). The figures below come from the flow's own extraction and timer, one corner
+a session (``make b1_margins`` on both databases, in the clone of whole sign-off 10), and from the
+B1 checks of whole sign-off 11 (run record "B1 sign-off configuration and margins", section
+Whole sign-off of B1 on 3cda2b3).
 
 .. list-table::
    :header-rows: 1
@@ -360,20 +366,20 @@ margins", section Whole sign-off of B1 on 2cb2fd0).
      - A0
      - B1
    * - Setup WNS at ss, max rules (ns)
-     - +0.261
-     - +0.261
+     - +0.064
+     - +0.054
    * - Worst setup of the groups that B1 changes, ss (ns)
-     - +0.299
-     - +0.302
+     - +0.146
+     - +0.146
    * - Hold WNS at ff, min rules (ns)
-     - +0.096
-     - +0.095
+     - +0.091
+     - +0.090
    * - Worst hold of the groups that B1 changes, ff (ns)
+     - +0.178
      - +0.177
-     - +0.176
    * - Spare cells used
      - 0
-     - 87 (85 gates, 2 flops)
+     - 86 (84 gates, 2 flops)
    * - Scan shift of all 16 chains
      - pass
      - pass
@@ -388,8 +394,8 @@ margins", section Whole sign-off of B1 on 2cb2fd0).
      - SIGNOFF PASS
 
 Of the paths that B1 changes, the tightest at ss end at lane 1's valid pairs
-(+0.302 ns in the flow's timer, +0.299 ns in A0, where B1 leaves them nearly as
-they are). The worst setup of both databases, +0.261 ns in the flow's timer,
-lies outside these groups (lane 1's intake, +0.428 ns in A0's sign-off). The
-hold WNS of +0.096 and +0.095 ns in the flow's timer lies outside these groups
-too; sign-off reads +0.096 ns for A0 and +0.094 ns for B1.
+(+0.146 ns in the flow's timer, in A0 and in B1 alike, since B1 leaves them as
+they are). The worst setup of both databases in the flow's timer lies outside
+these groups; sign-off reads +0.311 ns for A0 (lane 1's ranking stage) and
++0.311 ns for B1. The hold WNS in the flow's timer lies outside these groups
+too; sign-off reads +0.090 ns for A0 and +0.089 ns for B1.

@@ -512,6 +512,44 @@ threads). The groups meet the issue's +0.10 ns at ss with 0.20 ns to spare; they
 on the layout of whole sign-off 6 (+0.526 ns), because lane 1's valid pairs, which B1's validity
 gates feed, are A0's own tightest group on this layout.
 
+Whole sign-off of B1 on 3cda2b3
+-------------------------------
+
+The reset repair changed the RTL, so A0 was laid out again and B1 made on it from spare cells.
+The first B1 on that A0 was refused by the proof against the patched RTL: in lane 2 the
+column-retire multiplexer of column 1 read the pick from the output of ``rebuffer42171``, whose
+input the edit script had moved onto the retire net, a loop of gates. Commit 3bd506a keeps such a
+buffer on the pick and moves its loads instead (run record "Reset crossings into the APB answer
+and the maps", section Layout); the edit list has 458 pin connections, and the B1 netlist was
+proved equal to the patched RTL (EQUIVALENT, ``make b1_equiv``, in the project's build and in the
+CI run of a284181).
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``3cda2b3`` built B1 on that A0
+(``7_b1`` DEF sha256 ``b7be69e5a830``, the same as in whole sign-off 10 and in CI) and ran its
+whole sign-off from about 19:06 to 19:44 (run record "Whole sign-off on the final layout",
+section Eleventh run)::
+
+   PASS  slack        45 of 45 items passed, 368 s
+   PASS  frozen       6 of 6 items passed, 534 s
+   PASS  drc          3 of 3 items passed, 2498 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS czt_recon_b1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup was +0.311 ns, on the same path as A0 (lane 1's ranking stage), and hold +0.089 ns; the
+router rerouted 323 nets. B1 uses 86 spare cells: 24 gates in the pairing's copy of each lane,
+since repair left no inverted copy of a column pick on this A0, and 12 gates and 2 flops for the
+status (doc/spare_cells.rst). B1's own checks passed in the same ``make signoff``: the layer
+comparison (21 layers in 341 s; li1 holds 79 more shapes in B1, whose union is A0's), the scan
+shift and four-state check of the B1 netlist, the SRAM read capture on B1's own extraction
+(+0.514, +0.228 and +0.118 ns), the clock report (4.335 to 4.869 ns at ss, skew 0.534 ns; 1.517
+to 1.713 ns at ff) and the spare-cell report (6 nets left with a driver and no load). In the clone
+of whole sign-off 10, ``make b1_margins`` put every endpoint group that B1 changes at +0.146 ns or
+more at ss (lane 1's valid pairs, +0.146 ns in A0 too) and +0.177 ns or more at ff in the flow's
+timer. The groups meet the +0.10 ns asked at ss with 0.046 ns to spare, less than on the layout of
+whole sign-off 8 (+0.302 ns): lane 1's valid pairs, which B1's validity gates feed, are A0's own
+tightest group on this layout too, and A0's setup at ss fell from +0.261 to +0.064 ns in the
+flow's timer with the new netlist.
+
 Not checked
 -----------
 

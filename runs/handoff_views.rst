@@ -163,6 +163,25 @@ the shared clock path's credit, 0.066 ns for the ``clk`` outputs and 0.060 to 0.
 byte-identical. B1's resolved port delays lie within 6.6 ps of A0's at ss, 3.2 ps at tt and 3.7 ps
 at ff, and its flat setup slack at the sample ports within 11 ps of A0's at ss.
 
+Views of the layout of f9a02c1
+------------------------------
+
+``make views`` ran in the clean clone of whole sign-off 10 (``f9a02c1``, the layout of the reset
+repair) on its A0 and on B1 made on it, after that clone's ``make signoff`` had been stopped in
+B1's sign-off (``build/handoff``, 4 threads, at a lower priority beside whole sign-off 11, about
+four minutes). Whole sign-off 11 (``3cda2b3``) rebuilt both layouts byte for byte. Each corner's
+model was written in a session of its own, with that corner's libraries alone loaded, from the
+constraints without the driving cells. The largest difference of the model from flat timing over
+the eleven ports was -0.005 ns at ss, for setup and hold (``hit_ready[1]``), and 0.001 ns at ff,
+for A0 and for B1. The integration constraints are tighter than sign-off at the outputs by the
+shared clock path's credit, 0.062 ns for the ``clk`` outputs and 0.046 to 0.144 ns for the
+``pclk`` outputs at ss (``apb_pslverr`` the most), 0.054 to 0.075 ns and 0.017 to 0.078 ns at ff.
+The two abstracts are byte-identical. B1's resolved port delays lie within 6.2 ps of A0's at ss,
+2.7 ps at tt and 1.4 ps at ff, and its flat setup slack at the sample ports within 4.2 ps of A0's
+at ss (``hit_valid[2]``) and 3.7 ps at ff (``apb_psel``). In A0's models ``clk`` reaches the
+registers and SRAM clock pins 4.24 to 4.90 ns after an ideal edge at ss (4.10 to 4.66 ns on the
+layout of 2cb2fd0), and the minimum period of ``clk`` in the ss model is 9.551 ns.
+
 Views of the layout of 2cb2fd0
 ------------------------------
 

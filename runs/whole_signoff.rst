@@ -568,3 +568,143 @@ Not checked in the eighth run
   threads; the proof at 4 threads was run afterwards, by hand, in the same clone, and in CI.
 - The hand-off views, the B1 margins and the spare-cell report were made in this clone by hand
   after A0's sign-off, while B1's ran, not by the ``make signoff``.
+
+Ninth run, commit c1bdd8c
+-------------------------
+
+The ninth run was the first on the layout of the reset repair (run record "Reset crossings into
+the APB answer and the maps"), with the met5 straps sized for a feed from their east ends and
+the drop fed only at the strap ends that the chip's grid can reach. ``make signoff
+SIGNOFF_FLAGS=--record`` ran in a fresh clone of c1bdd8c from 17:06 and stopped after 3.5 minutes,
+before the sign-off command ran: its first project check, the four-state check, ran the RTL in a
+bench that drives the APB inputs some time after each ``pclk`` edge, and the bridge's new
+assertion, which then watched the whole next state of the answer registers, APB inputs included,
+fired there::
+
+   xcheck_rtl: FAIL, exit code 1, 13 error lines (0.1 s)
+   make: *** [Makefile:110: signoff] Error 2
+
+Commit f9a02c1 narrows the assertion to the block's own inputs of those registers. The layout
+that the run had built was the same as the tenth run's.
+
+Tenth run, commit f9a02c1
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of f9a02c1 from 17:18. Synthesis and
+the layout took about five minutes; the route stage logged::
+
+   route: global routing leaves 4 tracks of overflow in 4 gcells
+   route: global routing of the repaired placement leaves 5 tracks of overflow in 5 gcells
+
+The four-state check, the scan shift and the 12 random-start runs passed, and A0's sign-off ended
+SIGNOFF PASS at about 18:03::
+
+   PASS  crossings    8 of 8 items passed, 231 s
+   PASS  slack        45 of 45 items passed, 324 s
+   PASS  mutants      2 of 2 items passed, 554 s
+   PASS  ir           2 of 2 items passed, 694 s
+   PASS  lvs          11 of 11 items passed, 1129 s
+   PASS  drc          3 of 3 items passed, 2081 s
+   SIGNOFF PASS czt_recon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its own checks then passed on the same database: the floorplan check (57.9% at the start, 58.4%
+as placed), the scan shift, the four-state check, the 12 random-start runs, the SRAM read capture
+(+0.514, +0.228 and +0.118 ns) and the clock report. B1's sign-off started, and was stopped by
+hand at 18:18, with 27 of its checks passed and none failed, while its LVS and DRC ran, because the mutants check of A0 had left mutant
+114 alive: an erroneous write that lands on a register went unseen by the bench (Testbench,
+section Mutant survivors). Commit 3cda2b3 adds the bench check that catches it, and the eleventh
+run signs off both revisions with it. The tenth run's record of A0 in ``runs/signoff.csv`` stayed
+in its clone; the eleventh run's took its place.
+
+The layouts of this run were then used for the hand-off views, the B1 margins and the spare-cell
+report (run records "Hand-off views", section Views of the layout of f9a02c1, and "B1 sign-off
+configuration and margins").
+
+Eleventh run, commit 3cda2b3
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 3cda2b3 with an empty build
+folder from 18:18, while the views of the tenth run's layouts were written in that run's clone.
+Synthesis and the layout took three minutes, and the ``6_eco`` DEF (sha256 ``f7465ae251e4``)
+and B1's ``7_b1`` DEF (``b7be69e5a830``) are byte-identical to the tenth run's. The route stage
+logged the same 4 and 5 tracks of overflow. A0's sign-off ended SIGNOFF PASS at 19:00::
+
+   PASS  crossings    8 of 8 items passed, 231 s
+   PASS  mutants      2 of 2 items passed, 532 s
+   PASS  ir           2 of 2 items passed, 825 s
+   PASS  rtl          7 of 7 items passed, 1014 s
+   PASS  lvs          11 of 11 items passed, 1320 s
+   PASS  drc          3 of 3 items passed, 2332 s
+   SIGNOFF PASS czt_recon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The mutants check caught 28 of 30 and 19 of 20, against 28 and 18 in the tenth run: mutant 114
+is now caught, and 13, 30 and 104 survive (Testbench, section Mutant survivors). Every other
+figure repeats the tenth run's. Its own checks passed on the same database: the floorplan check
+(57.9% at the start, 58.4% as placed), the scan shift (16 chains, 20,903 flops), the four-state
+check, the 12 random-start runs (twice), the SRAM read capture and the clock report::
+
+   sram capture: PASS, corner slow, ... worst margin +0.514 ns
+   sram capture: PASS, corner typical, ... worst margin +0.228 ns
+   sram capture: PASS, corner fast, ... worst margin +0.118 ns
+   clock report: clk registers 20813, insertion delay 4.333 to 4.861 ns, mean 4.685 ns, skew 0.529 ns
+   clock report: clk port registers 287, -0.287 to +0.062 ns from the mean, ... within the 0.300 ns window
+   clock report: clk registers 20813, insertion delay 1.517 to 1.713 ns, mean 1.631 ns, skew 0.196 ns
+
+=========================================  ==========================  ==========================
+Figure                                     Whole sign-off 8,           Whole sign-off 11,
+                                           2cb2fd0                     3cda2b3
+=========================================  ==========================  ==========================
+global route overflow, first route         3 tracks, 3 edges           4 tracks, 4 edges
+overflow, last route before detail         3 tracks, 2 edges           5 tracks, 5 edges
+``clk`` insertion at ss (clock report)     4.206 to 4.670 ns           4.333 to 4.861 ns
+skew at ss / ff                            0.463 / 0.159 ns            0.529 / 0.196 ns
+SRAM read capture, ss / tt / ff            +0.514 / +0.225 / +0.117    +0.514 / +0.228 / +0.118
+worst setup / hold (sign-off)              +0.428 / +0.096 ns          +0.311 / +0.090 ns
+cell area (sign-off)                       1,203,880 um2               1,211,932 um2
+utilization after the ECO stage            60.6%                       60.8%
+static drop, VPWR / VGND                   1.14% / 1.24%               1.43% / 1.17%
+power on the workload, tt                  123.2 mW (29.4 clock)       124.4 mW (30.6 clock)
+clock slew at tt                           104.4 ps                    108.7 ps
+mutants caught, all / control              28 of 30 / 19 of 20         28 of 30 / 19 of 20
+=========================================  ==========================  ==========================
+
+The RTL changed, so synthesis, placement and the trees changed with it; the flow files did not,
+but for the met5 straps. Setup lost 0.12 ns: the worst path is now in lane 1's ranking stage,
+from ``anode_energy_row[0]`` into ``score_rotated[422]``, where it had been in lane 1's intake.
+The clock tree's insertion grew by about 0.13 to 0.19 ns and its skew by 0.07 ns at ss, with lane
+1's match unit the earliest group (4.333 ns) and lane 2's the latest (4.861 ns). The drop is fed
+from the reachable strap ends alone: ``VPWR`` rose by 0.29 points, and ``VGND`` fell by 0.07
+points with the straps at 30.6 um; both worst points are now one clock buffer of the shared band
+at x 1353.8 um.
+
+B1's sign-off ended SIGNOFF PASS at 19:44 (run record "B1 sign-off configuration and margins",
+section Whole sign-off of B1 on 3cda2b3)::
+
+   PASS  mutants      2 of 2 items passed, 347 s
+   PASS  slack        45 of 45 items passed, 368 s
+   PASS  frozen       6 of 6 items passed, 534 s
+   PASS  drc          3 of 3 items passed, 2498 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS czt_recon_b1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+B1's own checks followed and passed: the layer comparison ("PASS, no difference on any layer
+through li1", 21 layers in 341 s), the scan shift and four-state check of the B1 netlist, B1's
+SRAM read capture (+0.514, +0.228 and +0.118 ns), its clock report (4.335 to 4.869 ns at ss, skew
+0.534 ns) and the spare-cell report (6 nets left with a driver and no load). Last, the proof of
+the final A0 netlist against the RTL ran at 4 threads and ended EQUIVALENT at 19:54, and the
+``make signoff`` exited 0 after 96 minutes, the first whole ``make signoff`` to do so since the
+proofs run at 4 threads. The record in ``runs/signoff.csv`` took the new figures of both
+revisions.
+
+Not checked in the ninth to eleventh runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The command's notes are as in the third run; the register-level proof leaves 392 of 62,066
+  compare points of A0, and 387 of 63,467 of B1, to random cycles.
+- Global routing still leaves overflow, which stands in the pending list, so no run was a
+  release run.
+- The hand-off views, the B1 margins, the spare-cell report and the pictures were made by hand
+  in the clone of the tenth run, not by a ``make signoff``; the eleventh run rebuilt the same
+  layouts byte for byte.
+- The B1 netlist's proof against the patched RTL is not part of ``make signoff``; it ran in CI on
+  a284181 and in the project's build, on the same B1 DEF.
