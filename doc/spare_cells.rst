@@ -116,7 +116,7 @@ The ECO stage's log (``build/layout/logs/eco.log``) lists the branch and each mo
 moved ``rebuffer42171`` because its own run of the edit script, on the netlist before the moves,
 had the retire multiplexer drive that buffer (452 pin connections); on the final A0, with the
 buffer beside the multiplexer, the script keeps it on the pick and the multiplexer reads it (458
-connections, eco/README.rst). The drivers were sized for the first list.
+connections; B1 metal-only changes, section Routed B1). The drivers were sized for the first list.
 
 Use by B1
 =========

@@ -58,7 +58,7 @@ layouts of whole sign-off 10.
 | SRAM read capture | at least 0.10 ns at every corner | +0.514 ns at ss, +0.228 ns at tt, +0.118 ns at ff | whole sign-off 11, 3cda2b3 |
 | Resets | each alone and both, at their minimum length, from a random start | 12 random-start runs (three cases, seeds 1 to 4) pass, twice in the same `make signoff` | whole sign-off 11, 3cda2b3 |
 | Gate-level, proofs, crossings | sign-off's gatesim, rtl, equiv, structure, crossings | all pass; the register-level proof leaves 392 of 62,066 compare points to random cycles; the project's proof of the final netlist against the RTL, from the end of a reset, EQUIVALENT at 4 threads in that `make signoff` | whole sign-off 11, 3cda2b3 |
-| Bench, coverage, mutants | sign-off's bars | 16 of 16 items; 100% of lines and branches; 28 of 30 and 19 of 20 mutants caught; the three that survive are argued (tb/README.rst, section Mutant survivors) | whole sign-off 11, 3cda2b3 |
+| Bench, coverage, mutants | sign-off's bars | 16 of 16 items; 100% of lines and branches; 28 of 30 and 19 of 20 mutants caught; the three that survive are argued (Testbench, section Mutant survivors) | whole sign-off 11, 3cda2b3 |
 | DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) | whole sign-off 11, 3cda2b3 |
 | Slew and capacitance | Liberty's and the SDC's limits, 150 ps clock slew at tt | 0 pins over at every corner | whole sign-off 11, 3cda2b3 |
 
@@ -163,13 +163,13 @@ patches in eco/ that make applies to a copy.
 - If `rst_n` is asserted inside the setup and hold window of the `clk` edge at which a lane takes
   a map access in, the access's address, data and issue registers load from register-file
   outputs that the reset clears at that instant, so a write can land on another word. The design
-  does not close this window, and zero-delay simulation cannot show it (doc/plan.rst, section
-  Clocks, resets and modes).
+  does not close this window, and zero-delay simulation cannot show it (the plan, section Clocks,
+  resets and modes).
 - The bound of four `pclk` cycles within which an access open at the assertion of `rst_n` ends
   (interface specification, section Resets) is derived from the RTL, and no bench run measures it.
 - The ECO stage of A0 sized the drivers of the nets that B1 taps for the edit list of its own
   netlist (452 pin connections); B1 is made from the list of the final A0 (458), which differs in
-  lane 2's column 1 (doc/spare_cells.rst). B1's margins and sign-off are measured on the final
+  lane 2's column 1 (Spare cells, section A0 cells for B1's long wires). B1's margins and sign-off are measured on the final
   list.
 - At the ports, a drop count whose clearing write wins over a same-cycle increment cannot be
   told from a correct design whose write lands a cycle later, since the specification leaves
