@@ -71,8 +71,8 @@ Mend withheld                                  First miss
 =============================================  ===========================================
 bridge synchronizer cleared by ``rst_n``       bridge assertion at 524754 ns, third polled
                                                pulse
-``config_issue`` cleared asynchronously        lane 0's assertion at 516952 ns, 8th clk
-                                               cycle of the write to a gain-and-offset word
+``config_issue`` cleared asynchronously        lane 0's assertion at 516952 ns, in clk
+                                               cycle 8 of the write to a gain-and-offset word
                                                (``+test=reset_instant`` alone)
 ``input_valid`` cleared asynchronously         lane 0's assertion at 194268 ns, first pulse
                                                of ``+test=reset_core``
