@@ -93,7 +93,7 @@ layouts of whole sign-off 10.
 | `make b1_signoff` | the whole sign-off of B1 (`signoff/czt_recon_b1.toml`), then the layer comparison with A0 through li1, the scan shift of the B1 netlist and B1's other own checks; `make signoff` runs it after A0 |
 | `make layer_compare b1_margins b1_spares` | the layer comparison alone, the worst slack of each endpoint group that B1 changes, and the spare cells used and left |
 
-CI runs `.ci/run`, which installs what the checks use and then calls `make ci`. On the layout of the reset repair, `.ci/run` in a fresh clone of a284181 with an empty HOME passed in 1,701 s (28 minutes), run at a lower priority beside whole sign-off 10, where it rebuilt the same `6_eco` DEF (sha256 f7465ae251e4) and B1 DEF (b7be69e5a830) as whole sign-offs 10 and 11 and proved both netlists EQUIVALENT; 3cda2b3 adds only a bench check after it. On the layout of whole sign-off 8, `.ci/run` in a fresh clone of 9a08b37 passed in 2,106 s (35 minutes). The run before it, in a fresh clone of 734e66c on the layout of 89bb751, failed at the equivalence checker's refusal of both of its certificates at 8 threads; the proofs now run at 4 threads (tools/README.rst). On commit 6ec07d4 CI passed in 1,751 s (29 minutes), and on the layout of whole sign-off 6 in 2,179 s and 2,028 s. CI builds B1's layout and proves it equal to the patched RTL (`make b1_layout b1_equiv`), but leaves out the layer comparison, which runs in `make b1_signoff` and so in `make signoff`: in a fresh clone of d6a1666 the two GDS merges and the comparison took 7 minutes (the comparison 390 s; 341 s in whole sign-off 11), which would take CI past about 35 minutes.
+CI runs `.ci/run`, which installs what the checks use and then calls `make ci`. On 43f1d40, after whole sign-off 11, `.ci/run` in a fresh clone with an empty HOME passed in 1,359 s (23 minutes), with the same `6_eco` and B1 DEFs and both proofs EQUIVALENT. On the layout of the reset repair, `.ci/run` in a fresh clone of a284181 with an empty HOME passed in 1,701 s (28 minutes), run at a lower priority beside whole sign-off 10, where it rebuilt the same `6_eco` DEF (sha256 f7465ae251e4) and B1 DEF (b7be69e5a830) as whole sign-offs 10 and 11 and proved both netlists EQUIVALENT; 3cda2b3 adds only a bench check after it. On the layout of whole sign-off 8, `.ci/run` in a fresh clone of 9a08b37 passed in 2,106 s (35 minutes). The run before it, in a fresh clone of 734e66c on the layout of 89bb751, failed at the equivalence checker's refusal of both of its certificates at 8 threads; the proofs now run at 4 threads (tools/README.rst). On commit 6ec07d4 CI passed in 1,751 s (29 minutes), and on the layout of whole sign-off 6 in 2,179 s and 2,028 s. CI builds B1's layout and proves it equal to the patched RTL (`make b1_layout b1_equiv`), but leaves out the layer comparison, which runs in `make b1_signoff` and so in `make signoff`: in a fresh clone of d6a1666 the two GDS merges and the comparison took 7 minutes (the comparison 390 s; 341 s in whole sign-off 11), which would take CI past about 35 minutes.
 
 ## Tools
 
