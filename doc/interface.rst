@@ -616,15 +616,15 @@ While the core is in reset, every APB access ends with ``apb_pslverr`` high
 and read data 0. The bridge sees the core's reset state through a two-flop
 synchronizer in ``pclk``, so it sees the assertion of ``rst_n`` some ``pclk``
 cycles late. An access that is open when ``rst_n`` is asserted gets
-``apb_pready`` within four ``pclk`` cycles of the assertion: with its whole
-answer if the core had already acknowledged it, and otherwise refused. From
-the fourth rising edge of ``pclk`` after the assertion on, while the core is in
-reset, every access is refused at the first rising edge of ``pclk`` in its
-access phase (3 ``pclk`` cycles from its setup phase, as in section
-Registers). After the release, an access whose access phase is sampled at one of
-the first three rising edges of ``pclk`` after ``rst_n`` rises can still end
-this way. At most one access after the reset is refused, and later accesses
-complete normally.
+``apb_pready`` within four ``pclk`` cycles of the assertion, either with its
+whole answer or refused. From the fourth rising edge of ``pclk`` after the
+assertion on, while the core is in reset, every access is refused at the first
+rising edge of ``pclk`` in its access phase (3 ``pclk`` cycles from its setup
+phase, as in section Registers). After the release, an access whose access
+phase is sampled within two ``clk`` cycles and two ``pclk`` cycles after
+``rst_n`` rises can still end this way. At the rated clocks that is one of the
+first three rising edges of ``pclk``, so at most one access after the reset is
+refused.
 
 The bridge starts an access on its access phase (``apb_psel`` and
 ``apb_penable`` both high). An access in the first cycle after ``presetn``

@@ -885,7 +885,8 @@ module czt_recon_tb;
     apb_op(OP_ERROR, write, address, data, 32'h0);
   endtask
 
-  // An access that starts more than three pclk cycles after rst_n rises completes normally
+  // At the rated clocks, an access that starts more than three pclk cycles after rst_n rises
+  // completes normally
   task automatic check_core_answers(input real release_ns);
     while ($realtime < release_ns + real'(CORE_RESET_SEEN_PCLK) * PCLK_PERIOD_NS)
       @(posedge pclk);
