@@ -466,20 +466,28 @@ registers have no reset and keep their value through a core reset. They load
 only in the states that precede the acknowledge, in which the bridge does not
 read them, and hold while the acknowledge is out.
 
-The registers that select a map macro for a read, select its address or
-enable its write (the lane's ``config_issue``, the intake's ``input_valid`` and
-the match loop's ``pair_valid``) are cleared by the core's reset at a clock
-edge, not asynchronously. The lane's clocks run while the reset is low, so the
-port-0 pins of the gain-and-offset map and of the gain map change only at
-edges of the macro's clock, also when ``rst_n`` is asserted between edges.
-The testbench checks both rules at every change (Testbench, section Reset
-instants). One exposure is left: if ``rst_n`` is asserted inside the setup and
-hold window of the ``clk`` edge at which a lane takes a map access in, that
-edge loads the access's address, data and ``config_issue`` from register-file
-outputs that the reset clears at that instant. Those registers can then
-resolve to a mix of the old and new values, and a write can land on a word
-other than the one addressed. The design does not close this window, which is
-one setup-and-hold window for each map access.
+The registers that select a map macro for a read, select its address or enable
+its write (the lane's ``config_issue``, the intake's ``input_valid`` and the
+match loop's ``pair_valid``) are cleared by the core's reset at a clock edge,
+not asynchronously. So are the register file's ``cfg_valid``, which loads the
+lane's access registers (``config_write``, ``config_target``, ``config_addr``,
+``config_wdata``) and sets ``config_issue``, and ``cfg_open``, which keeps the
+lane's configuration clock running through an access. The lane's clocks run
+while the reset is low, so the port-0 pins of the gain-and-offset map and of
+the gain map change only at edges of the macro's clock, and the data and
+load-enable inputs of the access registers only at ``clk`` edges, also when
+``rst_n`` is asserted between edges. At the edge that takes an access in, only
+the reset input of ``config_issue``'s synchronous clear can change in the
+setup window; ``config_issue`` then settles for a whole cycle before the macro
+samples it, with the address and data loaded whole, so a write cut by the
+reset changes at most the word that it addresses. The lane's sequence
+registers (``config_wait``, ``config_capture``, ``cfg_done``) are cleared at
+once, but they reach those inputs only through the AND with ``cfg_valid``, and
+all are 0 whenever ``cfg_valid`` is 1. The other inputs of the lane's clock
+gate, the lane's enable and ``idle``, are changed by the reset at once, but
+during a map access they already hold their reset values (disabled and idle).
+The testbench checks these rules at every change (Testbench, section Reset
+instants).
 
 On the core side a register access is acknowledged 2 ``clk`` cycles after the
 synchronized request. A map access takes 3 cycles to issue and 4 more until

@@ -37,7 +37,7 @@ B1 testbench: IRQ_MASK bit 8, the hit-overflow status, and a case folder of its 
      if (!file_exists({folder, "/rewrite.hex"})) begin
        fail({"case without a second window: ", folder});
        return;
-@@ -1471,7 +1474,7 @@
+@@ -1472,7 +1475,7 @@
      apb_write(WINDOW, 32'h0123_0456);
      apb_check(WINDOW, 32'h0123_0456);
      apb_write(IRQ_MASK, 32'hFFFF_FFFF);
@@ -46,7 +46,7 @@ B1 testbench: IRQ_MASK bit 8, the hit-overflow status, and a case folder of its 
      apb_write(IRQ_MASK, 32'h0);
      apb_check(IRQ_MASK, 32'h0);
      apb_write(CTRL, 32'hFFFF_FFFF);
-@@ -2028,6 +2031,50 @@
+@@ -2029,6 +2032,50 @@
      check_events_counter();
    endtask
  
@@ -97,7 +97,7 @@ B1 testbench: IRQ_MASK bit 8, the hit-overflow status, and a case folder of its 
    // Interrupts from reserved-side hits
    task automatic run_irq();
      logic [31:0] data;
-@@ -2409,6 +2456,7 @@
+@@ -2410,6 +2457,7 @@
        "irq": run_irq();
        "window_write": run_window_write();
        "drops_clear": run_drops_clear();
@@ -105,7 +105,7 @@ B1 testbench: IRQ_MASK bit 8, the hit-overflow status, and a case folder of its 
        default: fail({"unknown test ", name});
      endcase
    endtask
-@@ -2418,6 +2466,8 @@
+@@ -2419,6 +2467,8 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("case=%s", case_list));
      void'($value$plusargs("seed=%d", seed));
@@ -114,7 +114,7 @@ B1 testbench: IRQ_MASK bit 8, the hit-overflow status, and a case folder of its 
      random_state = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
      if (random_state == 0)
        random_state = 1;
-@@ -2430,7 +2480,7 @@
+@@ -2431,7 +2481,7 @@
      foreach (test_names[i])
        if (!(test_names[i] inside {"workload", "random", "full_rate", "disable", "registers", "directed", "latency",
                                    "reset_core", "reset_apb", "reset_both", "reset_instant", "irq", "window_write",

@@ -2,7 +2,7 @@ B1 hit-overflow status
 
 --- a/rtl/czt_regfile.sv
 +++ b/rtl/czt_regfile.sv
-@@ -227,6 +227,8 @@
+@@ -230,6 +230,8 @@
  
    logic [LANES-1:0] irq_status;
    logic [LANES-1:0] irq_mask;
@@ -11,7 +11,7 @@ B1 hit-overflow status
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -236,6 +238,8 @@
+@@ -239,6 +241,8 @@
        irq_mask     <= '0;
        irq_status   <= '0;
        irq_core     <= 1'b0;
@@ -20,7 +20,7 @@ B1 hit-overflow status
      end else begin
        if (write_ctrl) begin
          lane_enable <= request_wdata[LANES-1:0];
-@@ -246,6 +250,7 @@
+@@ -249,6 +253,7 @@
        end
        if (write_irq_mask) begin
          irq_mask <= request_wdata[LANES-1:0];
@@ -28,7 +28,7 @@ B1 hit-overflow status
        end
        // set wins over a write-1-to-clear in the same cycle
        if (write_irq_status) begin
-@@ -253,7 +258,12 @@
+@@ -256,7 +261,12 @@
        end else begin
          irq_status <= irq_status | reserved_hit;
        end
@@ -42,7 +42,7 @@ B1 hit-overflow status
      end
    end
  
-@@ -301,8 +311,14 @@
+@@ -304,8 +314,14 @@
        INDEX_CTRL:       register_rdata[LANES-1:0] = lane_enable;
        INDEX_STATUS:     register_rdata[LANES-1:0] = lane_idle;
        INDEX_WINDOW:     register_rdata = {4'h0, share_window, 4'h0, time_window};

@@ -369,6 +369,39 @@ module czt_lane #(
     end
   end
 
+  // One register earlier: the data and load-enable inputs of the registers that drive those
+  // pins in a configuration access (config_issue, config_write, config_target, config_addr,
+  // config_wdata) change only at edges of clk, from which config_clk is gated, so that the
+  // edge that takes an access in loads all of them from settled values. The reset term of
+  // config_issue's synchronous clear is left out: it has a whole cycle to settle before the
+  // macro samples config_issue. The gate's enable term cfg_open, which keeps config_clk running
+  // through an access, is held to the same rule.
+  realtime clk_rise_ns = -1.0;
+
+  always @(posedge clk) begin
+    clk_rise_ns = $realtime;
+  end
+
+  logic config_load;
+
+  assign config_load = cfg_valid && !config_busy;
+
+  always @(config_load or cfg_write or cfg_target or cfg_addr or cfg_wdata or cfg_open) begin
+    if (reset_seen) begin
+      assert ($realtime == clk_rise_ns)
+        else $error("czt_lane: an input of a register that drives a map's port 0 changed between edges of its clock");
+    end
+  end
+
+  // The gate's other terms, the lane's enable and idle, change at once when the reset is
+  // asserted, but not during an access, in which they hold their reset values
+  always @(enable or idle) begin
+    if (reset_seen && cfg_open) begin
+      assert ($realtime == clk_rise_ns)
+        else $error("czt_lane: an enable term of the configuration clock changed between edges during an access");
+    end
+  end
+
   // Catch configuration accesses to a running lane
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin

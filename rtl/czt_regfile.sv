@@ -189,7 +189,10 @@ module czt_regfile #(
   end
 
   // Configuration bus, one register stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  // cfg_valid drives the load enable of the lane registers that take a map access in, and cfg_open
+  // keeps the lane's configuration clock running through the access, so the reset clears both at
+  // a clock edge: the edge that takes an access in then sees them settled. The clock runs in reset.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_valid <= '0;
       cfg_open  <= '0;
