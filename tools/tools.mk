@@ -21,7 +21,7 @@ SIM_TOP := --top-module
 # equivalence, through the reference writer of synthesis and the checker
 # The checker's certificates were refused twice in one CI run at 8 threads and accepted at 4
 # (tools/README.rst), so the proofs run at 4 threads.
-EQUIV_THREADS := 4
+EQUIV_THREADS := 2
 EQUIV_CMD = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh
 EQUIV_WALL_SECONDS := 3600
 
