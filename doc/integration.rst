@@ -8,15 +8,14 @@ clocks (``clk`` and ``pclk``) and a reset for each. Its function and registers a
 doc/interface.rst. You receive it as two steppings, A0 and B1, which have the same ports, pins and
 abstract.
 
-Every figure below comes from the layout of the reset repair (``build/layout``) and from B1 made
-on it (``build/b1/layout``), as whole sign-off 11 built them from a clean clone of commit
-``3cda2b3`` and signed them off (run record "Whole sign-off on the final layout", section Eleventh
-run). Whole sign-off 10 (``f9a02c1``) had built the same two layouts byte for byte. The timing
-views, the integration constraints and their comparison with flat timing are those of ``make
-views`` on the layouts of whole sign-off 10, in its clone (run record "Hand-off views", section
-Views of the layout of f9a02c1). The clock arrivals measured inside the block come from the
+Every figure below comes from the layout of the map take-in repair (``build/layout``) and from B1
+made on it (``build/b1/layout``), as whole sign-off 12 built them from a clean clone of commit
+``b4dc583`` and signed them off (run record "Whole sign-off on the final layout", section Twelfth
+run). The timing views, the integration constraints and their comparison with flat timing are
+those of ``make views`` on those layouts, in the same clone (run record "Hand-off views", section
+Views of the layout of b4dc583). The clock arrivals measured inside the block come from the
 project's clock report (``flow/clock_report.tcl``) on the extracted parasitics of the final A0.
-Power, static drop and the scan shift come from whole sign-off 11.
+Power, static drop and the scan shift come from whole sign-off 12.
 
 
 Views
@@ -48,7 +47,7 @@ written by ``make gds``) and ``VIEWS_B1_DIR`` (``build/b1/layout``, written by
 
 The models cover the ``func`` mode only. Each was timed under its integration constraints, 5%
 derates included, against flat timing of the routed block at eleven ports. For both steppings
-the model agrees within 5 ps at ss and 1 ps at ff, and is slightly tighter at the outputs.
+the model agrees within 6 ps at ss and 1 ps at ff, and is slightly tighter at the outputs.
 
 
 Ports
@@ -184,21 +183,21 @@ arrival at the block's reference register, at that corner.
      - tt
      - ff
    * - ``clk``, registers and SRAM clock pins, from an ideal edge at the pin (model)
-     - 4.24 to 4.90
-     - 2.29 to 2.66
-     - 1.48 to 1.74
+     - 4.20 to 4.80
+     - 2.26 to 2.60
+     - 1.46 to 1.67
    * - ``clk``, reference register, early and late (integration constraints)
-     - 4.45 and 4.92
-     - 2.39 and 2.65
-     - 1.55 and 1.71
+     - 4.32 and 4.78
+     - 2.34 and 2.58
+     - 1.52 and 1.67
    * - ``pclk``, registers, from an ideal edge at the pin (model)
-     - 1.93 to 2.07
-     - 1.07 to 1.15
-     - 0.71 to 0.76
+     - 2.05 to 2.36
+     - 1.13 to 1.30
+     - 0.74 to 0.84
    * - ``pclk``, reference register, early and late (integration constraints)
-     - 2.01 and 2.23
-     - 1.11 and 1.23
-     - 0.74 and 0.82
+     - 2.20 and 2.44
+     - 1.21 and 1.34
+     - 0.80 and 0.88
 
 The model latencies are the clock tree paths of the Liberty models at zero input slew, without
 the port driver and without derates. The reference arrivals include the ``buf_4`` driver and the
@@ -212,20 +211,20 @@ the port driver and without derates. The reference arrivals include the ``buf_4`
      - ss
      - ff
    * - ``clk`` registers (20,813)
-     - 4.333 to 4.861, mean 4.685
-     - 1.517 to 1.713, mean 1.631
+     - 4.316 to 4.724, mean 4.551
+     - 1.499 to 1.651, mean 1.594
    * - ``clk`` SRAM clock pins (16)
-     - 4.653 to 5.000
-     - 1.602 to 1.769
+     - 4.397 to 4.908
+     - 1.539 to 1.713
    * - ``clk`` port registers (287), from the mean
-     - -0.287 to +0.062
-     - -0.054 to +0.014
+     - -0.229 to +0.081
+     - -0.081 to +0.038
    * - ``pclk`` registers (90)
-     - 2.020 to 2.158, mean 2.122
-     - 0.736 to 0.789, mean 0.777
+     - 2.167 to 2.469, mean 2.333
+     - 0.780 to 0.875, mean 0.838
    * - ``pclk`` port registers (83), from the mean
-     - -0.078 to +0.037
-     - -0.031 to +0.012
+     - -0.166 to +0.137
+     - -0.059 to +0.037
 
 Every port register lies within the window that the clock report holds it to (0.3 ns for
 ``clk``, 0.4 ns for ``pclk``). Note that the insertion delay of ``clk`` is large, nearly half the
@@ -248,11 +247,11 @@ register. The constraints of sign-off keep that credit. The loss is the same for
      - ss
      - ff
    * - ``clk`` (``hit_ready``, ``out_valid``, ``out_data``)
-     - 0.062
-     - 0.054 to 0.075
+     - 0.065
+     - 0.025
    * - ``pclk`` (``apb_prdata``, ``apb_pslverr``, ``irq``)
-     - 0.046 to 0.144
-     - 0.017 to 0.078
+     - 0.058 to 0.115
+     - 0.022 to 0.084
 
 The crossings between ``clk`` and ``pclk`` are inside the block, where the integration
 constraints bound them to 9.6 ns.
@@ -320,7 +319,7 @@ the chains shift. To return to ``func``:
 
 Both resets must be asserted before ``test_mode`` falls, so that no state loaded by scan starts an
 access. Capture (``test_mode`` 1, ``scan_en`` 0) is not a signed-off mode. The scan shift
-simulation of whole sign-off 11 shifted all 16 chains (20,903 flops) of the final A0 in this
+simulation of whole sign-off 12 shifted all 16 chains (20,903 flops) of the final A0 in this
 order. In ``func`` the scan ports carry no data and the integration constraints set them false.
 
 Every clock gate is open while ``scan_en`` is 1, so the SRAMs are clocked while their selects and
@@ -371,8 +370,8 @@ SRAM power
 
 The 11 SRAMs (six 256x32, five 512x32) take ``vccd1`` and ``vssd1`` from ``VPWR`` and ``VGND``
 through their met4 rings and the met5 straps that cross them, so the block needs no second supply.
-On the testbench's sustained workload at tt the block drew 124.4 mW in whole sign-off 11, of which
-81.1 mW was in the SRAMs and 30.6 mW in the clock network. This figure comes from the kit's
+On the testbench's sustained workload at tt the block drew 123.3 mW in whole sign-off 12, of which
+81.1 mW was in the SRAMs and 29.4 mW in the clock network. This figure comes from the kit's
 typical-only SRAM views plus the 6 mW for each macro that the specification sets, so it is an
 estimate.
 
@@ -380,11 +379,11 @@ IR drop
 -------
 
 The specification allows 3% of static drop on each rail, from the chip's supply to the cells, and
-the drops of the chip's grid and the block's add. In whole sign-off 11 the block's own grid,
-fed only at the strap ends of the table above (none on the west edge), dropped 1.43% (25.7 mV)
-on ``VPWR`` and 1.17% (21.0 mV) on ``VGND``, both at a clock buffer of the shared band (x 1353.8,
-y 644.6 and 641.9), with each SRAM at 6 mW. Your grid may therefore drop at most 1.57% (28.3 mV
-at 1.80 V) up to the east, north and south strap ends.
+the drops of the chip's grid and the block's add. In whole sign-off 12 the block's own grid,
+fed only at the strap ends of the table above (none on the west edge), dropped 1.27% (22.8 mV)
+on ``VPWR``, at a clock buffer of lane 0's band (x 1175.3, y 1493.3), and 1.24% (22.3 mV) on
+``VGND``, at a cell of the shared band (x 1411.1, y 641.9), with each SRAM at 6 mW. Your grid may
+therefore drop at most 1.73% (31.2 mV at 1.80 V) up to the east, north and south strap ends.
 
 
 Abstract
@@ -410,15 +409,16 @@ For integration:
 * The ports, the pins and the abstract are the same, and the two abstracts are byte-identical.
 * B1 adds, removes, moves and resizes no cell. It reconnects 86 spare cells in metal. The layer
   comparison of B1 with the final A0 found no difference through li1 (run record "B1 sign-off
-  configuration and margins", section Whole sign-off of B1 on 3cda2b3).
+  configuration and margins", section Whole sign-off of B1 on b4dc583).
 * The netlist differs in those connections and in the nets that the router moved. Use each
   stepping's own netlist, SPEF and models.
-* B1's clock arrivals lie within 6.2 ps of A0's at every corner in the integration constraints.
-  Its slack at the sample ports lies within 4.2 ps of A0's at ss (``hit_valid[2]``).
-* B1's whole sign-off ended SIGNOFF PASS with +0.311 ns of setup and +0.089 ns of hold, against
-  +0.311 ns and +0.090 ns for A0, 124.4 mW and 1.43% of drop. In the flow's own timer every
-  endpoint group that B1 changes has at least +0.146 ns of setup at ss and +0.177 ns of hold at
-  ff.
+* B1's clock arrivals lie within 4.4 ps of A0's at every corner in the integration constraints.
+  Its slack at the sample ports lies within 8.2 ps of A0's at ss (``apb_psel``).
+* B1's whole sign-off ended SIGNOFF PASS with +0.003 ns of setup and +0.083 ns of hold, against
+  +0.006 ns and +0.083 ns for A0, 123.3 mW and 1.27% of drop. The worst setup path of both is the
+  input ``out_ready`` into the output stage, so keep the arrival of ``out_ready`` within its
+  budget. In the flow's own timer every endpoint group that B1 changes has at least +0.291 ns of
+  setup at ss and +0.175 ns of hold at ff.
 * B1 on the final A0 is proved equal to the RTL with the B1 changes, from the end of a reset of
   one tick of each clock (that run record, section Equivalence).
 

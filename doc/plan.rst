@@ -1093,8 +1093,9 @@ the digitizer interface abuts. The power
 includes the 6 mW added to each SRAM. By the estimate in section Power grid,
 met5 takes 60% of the limit and the rest of the grid 30%, most of it on the
 rails since every other rail stack was taken out at two strap pairs. Whole
-sign-off 11 measured 1.43% on ``VPWR`` and 1.17% on ``VGND`` with the feed at
-the reachable strap ends and 30.6 um straps; whole sign-off 8 had measured
+sign-off 12 measured 1.27% on ``VPWR`` and 1.24% on ``VGND`` with the feed at
+the reachable strap ends and 30.6 um straps (whole sign-off 11, on the layout
+of the reset repair, 1.43% and 1.17%); whole sign-off 8 had measured
 1.14% and 1.24% with both ends of the 7.7 um straps fed, and the same layout
 fed at the reachable ends alone gave 1.45% and 1.57% (run record "Reset
 crossings into the APB answer and the maps", section Supply feed points).

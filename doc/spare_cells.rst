@@ -11,11 +11,11 @@ resizes them. The spare flops are not ``dont_touch``, because the clock tree bui
 sinks. They hang on a leaf of the clock that their neighbours use and are stitched into the scan
 chains like any other flop, so a metal change alters neither the tree nor the chains.
 
-The figures below come from the A0 layout of the reset repair, built by whole sign-off 10 in a
-clean clone of commit ``f9a02c1`` (folder ``build/layout``), and from B1 made on it (folder
-``build/b1/layout``). Whole sign-off 11 (``3cda2b3``, whose RTL and flow files are the same)
-rebuilt both layouts byte for byte (run record "Whole sign-off on the final layout", section
-Eleventh run). ``make b1_spares`` prints them for any pair
+The figures below come from the A0 layout of the map take-in repair (folder ``build/layout``)
+and from B1 made on it (folder ``build/b1/layout``), as the flow built them in the working tree of
+commit ``38d7860`` and whole sign-off 12 rebuilt them from a clean clone of ``b4dc583`` byte for
+byte (run record "Whole sign-off on the final layout", section Twelfth run). ``make b1_spares``
+prints them for any pair
 of A0 and B1 databases, and its logs for this pair are ``spares_6_eco.log`` and
 ``spares_7_b1.log`` in ``build/b1/layout/logs``.
 
@@ -37,47 +37,47 @@ read.
      - Area (um2)
    * - ``spare_lane0_rank``
      - 8 MUX2 (size 2), 8 NAND2, 4 AOI21, 4 NOR2, 4 INV, 4 diodes
-     - x 1720.9 to 1767.3, y 1906.7 to 1923.0
+     - x 1716.7 to 1761.8, y 1909.4 to 1923.0
      - 183.9
    * - ``spare_lane0_loop``
      - 4 scan flops with reset, 8 MUX2 (size 4), 4 MUX2, 8 AOI21, 6 NAND2, 6 NOR2, 4 INV,
        4 OAI21, 2 AND2, 2 OR2, 4 diodes
-     - x 1671.2 to 1724.1, y 1778.9 to 1811.5
+     - x 1659.7 to 1718.6, y 1784.3 to 1814.2
      - 449.2
    * - ``spare_lane1_rank``
      - as lane 0
-     - x 1335.4 to 1383.7, y 845.9 to 862.2
+     - x 1282.9 to 1325.7, y 835.0 to 854.1
      - 183.9
    * - ``spare_lane1_loop``
      - as lane 0
-     - x 1386.4 to 1447.2, y 873.1 to 897.6
+     - x 1365.3 to 1418.2, y 859.5 to 892.2
      - 449.2
    * - ``spare_lane2_rank``
      - as lane 0
-     - x 1789.9 to 1832.2, y 288.3 to 307.4
+     - x 1786.6 to 1829.4, y 277.4 to 293.8
      - 183.9
    * - ``spare_lane2_loop``
      - as lane 0
-     - x 1727.8 to 1788.5, y 405.3 to 432.5
+     - x 1753.5 to 1810.1, y 397.1 to 429.8
      - 449.2
    * - ``spare_status``
      - 4 scan flops with reset, 6 NAND2, 6 NOR2, 6 INV, 6 MUX2, 4 AOI21, 4 OAI21, 2 AND2,
        4 OR2, 4 diodes
-     - x 1259.0 to 1306.4, y 644.6 to 669.1
+     - x 1291.7 to 1346.4, y 644.6 to 666.4
      - 351.6
 
 The areas include each cluster's tie cell. All cells are of size 1 unless a size is given. The
 loop's multiplexers are of size 4 because each of them retires a column in B1 and drives seven
 gates of the commit loop within its one cycle (run record "B1 sign-off configuration and
-margins", section B1 on the final A0). Every shared flag of the loop lies within 48 um
-(Manhattan distance from the flag's origin to the mean of the cluster's cell origins, 43.7, 46.4
-and 47.2 um in lanes 1, 0 and 2) of the centre of its loop cluster.
+margins", section B1 on the final A0). Every shared flag of the loop lies within 52 um
+(Manhattan distance from the flag's origin to the mean of the cluster's cell origins, 44.9, 46.7
+and 51.3 um in lanes 0, 2 and 1) of the centre of its loop cluster.
 
 Area and utilization
 ====================
 
 The seven clusters take 2,250.9 um2. That is 0.18% of the standard-cell and tap area
-(1,274,854 um2) and 0.036% of the core (6,323,755 um2), so they add 0.04 points to the
+(1,267,846 um2) and 0.036% of the core (6,323,755 um2), so they add 0.04 points to the
 utilization of about 61% after the ECO stage. The size-4 multiplexers add 30 um2 to each loop
 cluster. The floorplan counts the clusters within the utilization from the start (doc/plan.rst,
 section Floorplan).
@@ -98,25 +98,24 @@ then uses as they stand (eco/README.rst, section Drivers of the tapped nets):
      - Use
    * - ``respin_branch_0``
      - 1 BUF2
-     - at the far end of the 1 mm or longer branch of write-data bit 8, beside the status
-       cluster's multiplexer that reads it. Nothing loads its output in A0.
-   * - ``rebuffer42171``
-     - repair buffer, moved
-     - a copy of lane 2's column pick 1, moved 154.1 um to the loop cluster's column-retire
-       multiplexer, which reads it in B1
-   * - ``load_slew38407``
-     - repair buffer, moved
-     - the first buffer on the data pin of ``irq_core``, moved 378.7 um beside the status
-       cluster's inverter that drives it in B1; in A0 it carries the register's own next state
+     - at the far end of the 1,024 um branch of lane 1's ``cathode_shared_column[0]``, beside the
+       rank cluster's NAND2 that reads it
+   * - ``respin_branch_1`` to ``respin_branch_6``
+     - 6 BUF2
+     - at the far ends of the 1,049 to 1,290 um branches of lane 1's ``anode_adjacent_row[0]``
+       to ``[5]``, beside the rank cluster's multiplexers that read them
+   * - ``respin_branch_7``
+     - 1 BUF2
+     - at the far end of the 1,391 um branch of write-data bit 8, beside the status cluster's
+       multiplexer and AOI21 that read it
 
-On this A0 repair left a buffer on the interrupt register's data pin, so no ``respin_data``
-buffer was added, and only one branch was long enough for a ``respin_branch`` buffer. The
-buffer takes 5.0 um2 and counts in the A0 netlist and in every A0 figure from the ECO stage on.
-The ECO stage's log (``build/layout/logs/eco.log``) lists the branch and each move. The stage
-moved ``rebuffer42171`` because its own run of the edit script, on the netlist before the moves,
-had the retire multiplexer drive that buffer (452 pin connections); on the final A0, with the
-buffer beside the multiplexer, the script keeps it on the pick and the multiplexer reads it (458
-connections; B1 metal-only changes, section Routed B1). The drivers were sized for the first list.
+Nothing loads a branch buffer's output in A0. On this A0 the status cluster's inverter lies within
+100 um of the interrupt register that it drives in B1, so no buffer was moved and no
+``respin_data`` buffer was added. The eight buffers take 5.0 um2 each and count in the A0 netlist
+and in every A0 figure from the ECO stage on. The ECO stage's log (``build/layout/logs/eco.log``)
+lists each branch. Its own run of the edit script gives the same 461 pin connections as B1's run
+on the final A0, but for nine that read a branch buffer's output in place of the net that it
+branches from, so the drivers were sized for the list that B1 makes.
 
 Use by B1
 =========
@@ -146,7 +145,7 @@ once, in the register file.
      - 6 MUX2 (size 4), 6 AOI21
      - 24, 0
    * - overflow status
-     - (status cluster) 3 AOI21, 2 MUX2, 2 OR2, 2 NAND2, 2 NOR2, 1 INV, 2 scan flops
+     - (status cluster) 3 AOI21, 3 MUX2, 2 OR2, 2 NAND2, 1 NOR2, 1 INV, 2 scan flops
      -
      - 12, 2
 
@@ -164,9 +163,9 @@ New flops
 ---------
 
 The two new flops of the overflow status are the first two spare flops of the status cluster.
-They hang on one leaf of the ungated core clock, ``clock_core_level0_2051_net`` (15 sinks, the
-four spare flops of the status cluster and read-data bit 8 of the register file among them),
-driven by a ``clkbuf_16`` of that name. Both flops sit on scan chain 5.
+They hang on one leaf of the ungated core clock, ``clock_core_level0_1844_net`` (8 sinks, three
+of the four spare flops of the status cluster and read-data bit 8 of the register file among
+them), driven by a ``clkbuf_16`` of that name. Both flops sit on scan chain 5.
 
 .. list-table::
    :header-rows: 1
@@ -178,12 +177,12 @@ driven by a ``clkbuf_16`` of that name. Both flops sit on scan chain 5.
      - Scan chain, place
    * - ``spare_status_sdfrtp_1_0``
      - ``IRQ_STATUS[8]``
-     - ``clock_core_level0_2051_net``
-     - 5, flop 976 of 1,388
+     - ``clock_core_level0_1844_net``
+     - 5, flop 1,045 of 1,388
    * - ``spare_status_sdfrtp_1_1``
      - ``IRQ_MASK[8]``
-     - ``clock_core_level0_2051_net``
-     - 5, flop 978 of 1,388
+     - ``clock_core_level0_1844_net``
+     - 5, flop 1,047 of 1,388
 
 B1 connects their data and reset pins only. Their clock, scan input and scan enable stay as A0
 placed them. ``make b1_scan`` (folder ``build/b1/checks/scan``) shifts all 16 chains of the B1
@@ -195,9 +194,10 @@ Nets left unloaded
 
 Where B1 moves every load of an A0 net onto a B1 net, the A0 net keeps its driver and has no
 load left. The driving cells stay in place, because removing a cell would change the front-end
-layers. B1 leaves six such nets: ``_028164_``, ``_028169_``, ``_028222_``, ``_048519_``,
-``_048526_`` and ``_048532_`` (``build/b1/layout/b1_unloaded.txt``). Each is the output of an
-inverter of size 1 whose loads B1 moved to a spare gate.
+layers. B1 leaves twelve such nets: ``_027735_``, ``_027739_``, ``_027749_``, ``_027758_``,
+``_027774_``, ``_027779_``, ``_027784_``, ``_027801_``, ``_027806_``, ``_027811_``, ``_045354_``
+and ``_045357_`` (``build/b1/layout/b1_unloaded.txt``). Each is the output of an inverter of size 1
+whose loads B1 moved to a spare gate.
 
 Left for a later change
 =======================
@@ -217,7 +217,7 @@ Left for a later change
        4 diodes
      - 32, 4
    * - status
-     - 1 AOI21, 4 MUX2, 4 NAND2, 4 NOR2, 5 INV, 4 OAI21, 2 AND2, 2 OR2, 4 diodes
+     - 1 AOI21, 3 MUX2, 4 NAND2, 5 NOR2, 5 INV, 4 OAI21, 2 AND2, 2 OR2, 4 diodes
      - 26, 2
 
 A later change can therefore take 48 gates and 4 flops in each lane, and 26 gates and 2 flops

@@ -350,13 +350,13 @@ is in the run record "B1 sign-off configuration and margins".
 Results on the final A0 database
 ================================
 
-Both changes were made on the A0 database of the reset repair (folder ``build/layout`` of the
-clean clones of whole sign-offs 10 and 11, commits ``f9a02c1`` and ``3cda2b3``, whose layouts are
-byte-identical) from 86 spare cells, with no cell added, removed, moved or resized (folder
-``build/b1/layout``). The figures below come from the flow's own extraction and timer, one corner
-a session (``make b1_margins`` on both databases, in the clone of whole sign-off 10), and from the
-B1 checks of whole sign-off 11 (run record "B1 sign-off configuration and margins", section
-Whole sign-off of B1 on 3cda2b3).
+Both changes were made on the A0 database of the map take-in repair (folder ``build/layout`` of
+the clean clone of whole sign-off 12, commit ``b4dc583``, and of the project's build, whose
+layouts are byte-identical) from 86 spare cells, with no cell added, removed, moved or resized
+(folder ``build/b1/layout``). The figures below come from the flow's own extraction and timer, one
+corner a session (``make b1_margins`` on both databases, in the project's build), and from the B1
+checks of whole sign-off 12 (run record "B1 sign-off configuration and margins", section Whole
+sign-off of B1 on b4dc583).
 
 .. list-table::
    :header-rows: 1
@@ -366,17 +366,17 @@ Whole sign-off of B1 on 3cda2b3).
      - A0
      - B1
    * - Setup WNS at ss, max rules (ns)
-     - +0.064
-     - +0.054
+     - +0.073
+     - +0.071
    * - Worst setup of the groups that B1 changes, ss (ns)
-     - +0.146
-     - +0.146
+     - +0.527
+     - +0.291
    * - Hold WNS at ff, min rules (ns)
-     - +0.091
-     - +0.090
+     - +0.089
+     - +0.089
    * - Worst hold of the groups that B1 changes, ff (ns)
-     - +0.178
-     - +0.177
+     - +0.174
+     - +0.175
    * - Spare cells used
      - 0
      - 86 (84 gates, 2 flops)
@@ -393,9 +393,9 @@ Whole sign-off of B1 on 3cda2b3).
      - SIGNOFF PASS
      - SIGNOFF PASS
 
-Of the paths that B1 changes, the tightest at ss end at lane 1's valid pairs
-(+0.146 ns in the flow's timer, in A0 and in B1 alike, since B1 leaves them as
-they are). The worst setup of both databases in the flow's timer lies outside
-these groups; sign-off reads +0.311 ns for A0 (lane 1's ranking stage) and
-+0.311 ns for B1. The hold WNS in the flow's timer lies outside these groups
-too; sign-off reads +0.090 ns for A0 and +0.089 ns for B1.
+Of the paths that B1 changes, the tightest at ss end at lane 2's last-of-event flags (+0.291 ns
+in B1 against +0.835 ns in A0, since B1's pairing change reaches them) and, in A0, at lane 1's valid
+pairs (+0.527 ns, +0.526 ns in B1). The worst setup of both databases in the flow's timer lies
+outside these groups; sign-off reads +0.006 ns for A0 and +0.003 ns for B1, on the input
+``out_ready`` into the output stage. The hold WNS in the flow's timer lies outside these groups
+too; sign-off reads +0.083 ns for A0 and for B1.

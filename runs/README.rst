@@ -50,6 +50,9 @@ whole sign-off 9       c1bdd8c  3      eco           n/a        n/a   n/a       
 whole sign-off 10      f9a02c1  3      eco           +0.311 SO  0 SO  +0.090 SO  5         0 SO      3,841,822   Whole sign-off on the final layout
 whole sign-off 11      3cda2b3  3      eco           +0.311 SO  0 SO  +0.090 SO  5         0 SO      3,841,822   Whole sign-off on the final layout
 whole sign-off 11, B1  3cda2b3  3      eco, B1       +0.311 SO  0 SO  +0.089 SO  5         0 SO      3,841,822   Whole sign-off on the final layout
+map take-in layout     38d7860  3      eco           +0.007     0     +0.018     4         0         3,834,814   Reset at the edge that takes a map access in
+whole sign-off 12      b4dc583  3      eco           +0.006 SO  0 SO  +0.083 SO  4         0 SO      3,834,814   Whole sign-off on the final layout
+whole sign-off 12, B1  b4dc583  3      eco, B1       +0.003 SO  0 SO  +0.083 SO  4         0 SO      3,834,814   Whole sign-off on the final layout
 =====================  =======  =====  ============  =========  ====  =========  ========  ========  ==========  ====================================================
 
 The trial routing and the three-lane trial ran on working trees over the commits named, which
@@ -91,4 +94,8 @@ whole sign-off 8, rebuilt in a worktree of 32a0b25, with the drop fed only at th
 the chip's grid can reach. Whole sign-offs 9 to 11 read the layout of the reset repair, whose
 first global route left 4 tracks and the route that detailed routing started from 5. Whole
 sign-off 9 stopped in the four-state check before the sign-off command ran, and whole sign-off 10
-was stopped in B1's sign-off; whole sign-off 11 rebuilt byte-identical A0 and B1 DEFs.
+was stopped in B1's sign-off; whole sign-off 11 rebuilt byte-identical A0 and B1 DEFs. The row "map
+take-in layout" is the flow in the project's build on the RTL of 38d7860 before it was committed
+(the same synthesis input), timed by the ECO stage's own extraction and timer, with the SRAM hold
+views; whole sign-off 12 rebuilt the same A0 and B1 DEFs from a clean clone of b4dc583. Its first
+global route left 4 tracks and the route that detailed routing started from 4.

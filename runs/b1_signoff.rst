@@ -550,6 +550,43 @@ whole sign-off 8 (+0.302 ns): lane 1's valid pairs, which B1's validity gates fe
 tightest group on this layout too, and A0's setup at ss fell from +0.261 to +0.064 ns in the
 flow's timer with the new netlist.
 
+Whole sign-off of B1 on b4dc583
+-------------------------------
+
+The repair at the edge that takes a map access in (run record "Reset at the edge that takes a map
+access in") changed the RTL, so A0 was laid out again and B1 made on it by the same edit script.
+The ECO stage's own run of the edit script gave 461 pin connections, the same pins as B1's run on
+the final A0; nine of them read the outputs of the eight branch buffers that the stage added
+(seven on lane 1's ranking inputs, one on write-data bit 8), so the drivers were sized for the
+list that B1 makes, and no buffer was moved (Spare cells, section A0 cells for B1's long wires). At 4 threads the proof of the
+B1 netlist against the patched RTL ended four times in the project's build with its certificate
+refused, which decides nothing about the designs; it was proved EQUIVALENT in the CI run of
+b4dc583 at 4 threads and twice at 2 threads (tools/README.rst).
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``b4dc583`` built B1 on that A0
+(``7_b1`` DEF sha256 ``5ff1485a858d``, the same as in the project's build and in CI) and ran its
+whole sign-off from about 22:31 to 23:20 (run record "Whole sign-off on the final layout", section
+Twelfth run)::
+
+   PASS  slack        45 of 45 items passed, 410 s
+   PASS  frozen       6 of 6 items passed, 618 s
+   PASS  lvs          11 of 11 items passed, 1581 s
+   PASS  drc          3 of 3 items passed, 2940 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS czt_recon_b1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup was +0.003 ns, on the same path as A0's worst (+0.006 ns): the input ``out_ready`` into the
+output stage's ``buffer_entry[0][47]``, whose nets B1 does not touch; the router's changes nearby
+cost 3 ps. Hold was +0.083 ns, as in A0. A comparison of the NETS sections of the two DEFs finds
+211 A0 nets rewired and 84 new nets routed. B1 uses 86 spare cells: 24 gates in the pairing's copy
+of each lane and 12 gates and 2 flops for the status (Spare cells, section Use by B1). The mutants check
+caught 29 of 30 and 18 of 20; 13, 91 and 104 survive, as in A0 (Testbench, section Mutant
+survivors). B1's own checks in the same ``make signoff`` are listed in the run record of the
+whole sign-off. ``make b1_margins`` in the project's build put every endpoint group that B1
+changes at +0.291 ns or more at ss (lane 2's last-of-event flags, +0.835 ns in A0) and +0.175 ns
+or more at ff (lane 1's candidates, +0.174 ns in A0) in the flow's timer, so the groups meet the
++0.10 ns asked at ss with 0.191 ns to spare.
+
 Not checked
 -----------
 

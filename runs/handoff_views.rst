@@ -163,6 +163,26 @@ the shared clock path's credit, 0.066 ns for the ``clk`` outputs and 0.060 to 0.
 byte-identical. B1's resolved port delays lie within 6.6 ps of A0's at ss, 3.2 ps at tt and 3.7 ps
 at ff, and its flat setup slack at the sample ports within 11 ps of A0's at ss.
 
+Views of the layout of b4dc583
+------------------------------
+
+``make views THREADS=4`` ran in the clean clone of whole sign-off 12 (``b4dc583``, the layout of
+the map take-in repair) on its A0 and on B1 made on it, at a lower priority while that clone's
+``make signoff`` ran B1's sign-off (``build/handoff``, about five minutes for both). Each corner's
+model was written in a session of its own, with that corner's libraries alone loaded, from the
+constraints without the driving cells. The largest difference of the model from flat timing over
+the eleven ports was -0.006 ns at ss, for setup (``out_data[7]``), -0.003 ns for hold
+(``out_data[7]``), and 0.001 ns at ff, for A0 and for B1. The integration constraints are tighter
+than sign-off at the outputs by the shared clock path's credit, 0.065 ns for the ``clk`` outputs
+and 0.058 to 0.115 ns for the ``pclk`` outputs at ss (``apb_pslverr`` and ``irq`` the most), 0.025
+ns and 0.022 to 0.084 ns at ff. The two abstracts are byte-identical. B1's resolved port delays
+lie within 4.4 ps of A0's at ss, 2.2 ps at tt and 1.1 ps at ff, and its flat setup slack at the
+sample ports within 8.2 ps of A0's at ss (``apb_psel``) and 2.3 ps at ff. In A0's models ``clk``
+reaches the registers and SRAM clock pins 4.20 to 4.80 ns after an ideal edge at ss (4.24 to 4.90
+ns on the layout of f9a02c1), and the minimum period of ``clk`` in the ss model is 9.266 ns. The
+sample port ``out_ready`` has +0.011 ns of setup at ss in the flow's timer under sign-off's
+constraints (+0.006 ns in sign-off), and the model agrees with flat timing there within 1 ps.
+
 Views of the layout of f9a02c1
 ------------------------------
 
